@@ -63,6 +63,9 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/power_grid.tcl
 
+# Scan flip-flops replace the plain ones before the grid is built
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan/scan_replace.tcl
+
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 
@@ -73,6 +76,9 @@ export MACRO_ROWS_HALO_Y  = 2
 export PLACE_DENSITY      = 0.35
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# Chains are stitched by location, tiles included, once cells have places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 
 # =============================================================================
 # Clock tree and repair

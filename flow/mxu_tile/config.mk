@@ -44,8 +44,10 @@ export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES)
 # Floorplan
 # =============================================================================
 
-# Core 1.5 wide to 1 high, the ratio given as height over width
-export CORE_UTILIZATION     = 54
+# Core 1.5 wide to 1 high, the ratio given as height over width. The scan
+# flops that replace the plain ones after floorplan are 5.3% larger in total,
+# so the core is sized at 51.3% of the plain netlist to place at 54%.
+export CORE_UTILIZATION     = 51.3
 export CORE_ASPECT_RATIO    = 0.6667
 export CORE_MARGIN          = 0.54
 
@@ -54,11 +56,17 @@ export MAX_ROUTING_LAYER    = M6
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export PDN_TCL              = $(TILE_FLOW_DIR)/pdn.tcl
 
+# Scan flip-flops replace the plain ones before the grid is built
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan/scan_replace.tcl
+
 # =============================================================================
 # Placement
 # =============================================================================
 
 export PLACE_DENSITY = 0.62
+
+# Chains are stitched by location once the pins and cells have places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 
 # =============================================================================
 # Clock tree and repair

@@ -15,7 +15,7 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(TILE_CORES) \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds
 .PHONY: tile-lanes tile-abstract tile-timing tile-image tile-check tile-clean
 
 # =============================================================================
@@ -33,6 +33,9 @@ tile-place:
 
 tile-cts:
 	$(TILE_MAKE) cts
+
+tile-grt:
+	$(TILE_MAKE) grt
 
 tile-route:
 	$(TILE_MAKE) route
