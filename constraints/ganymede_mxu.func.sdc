@@ -28,7 +28,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers, loads and derates
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing view is written with no driving cell, because write_timing_model
+# would count the clock port's driver into every arc of the view.
+if {![info exists ::top_abstract] || !$::top_abstract} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

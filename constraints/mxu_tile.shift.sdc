@@ -44,11 +44,17 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Tester ports
-set tester_inputs  [get_ports {in_* drain_start rst_n scan_en scan_in[*]}]
-set tester_outputs [get_ports {out_* scan_out[*]}]
+# Beat, pattern, drain and reset come from rank A in shift as in func, so
+# their earliest arrival is the same 20 ps.
+set beat_inputs [get_ports {in_* drain_start rst_n}]
+set_input_delay {*}$outside -max 3000 $beat_inputs
+set_input_delay {*}$outside -min   20 $beat_inputs
 
-set_input_delay  {*}$outside -max 3000 $tester_inputs
-set_input_delay  {*}$outside -min    0 $tester_inputs
-set_output_delay {*}$outside -max 3000 $tester_outputs
-set_output_delay {*}$outside -min    0 $tester_outputs
+# Scan enable, and the chain's neighbours at the top
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 3000 $scan_inputs
+set_input_delay {*}$outside -min    0 $scan_inputs
+
+set shift_outputs [get_ports {out_* scan_out[*]}]
+set_output_delay {*}$outside -max 3000 $shift_outputs
+set_output_delay {*}$outside -min    0 $shift_outputs

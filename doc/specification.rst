@@ -615,27 +615,30 @@ all of its straps.
 
 VDD and VSS bumps stand on one square grid of 50 um pitch, with the nets
 alternating in both directions like a checkerboard. The pads are 22 x 22 um and
-centred on the grid sites. The grid has 16 columns and 5 rows and is centred on
-the die. With the die's lower-left corner at the origin and a die of width ``W``
-and height ``H``, site (``i``, ``j``) stands at
+centred on the grid sites. The grid is centred on the die and has as many
+columns and rows as fit with every pad inside the die, which is
+``floor((W - 22) / 50) + 1`` columns and ``floor((H - 22) / 50) + 1`` rows for
+a die of width ``W`` and height ``H`` in um. With the die's lower-left corner at
+the origin, site (``i``, ``j``) of a grid of ``C`` columns and ``R`` rows stands at
 
-- ``x = W / 2 + 50 (i - 7.5)`` um for ``i`` = 0 to 15,
-- ``y = H / 2 + 50 (j - 2)`` um for ``j`` = 0 to 4,
+- ``x = W / 2 + 50 (i - (C - 1) / 2)`` um for ``i`` = 0 to ``C`` - 1,
+- ``y = H / 2 + 50 (j - (R - 1) / 2)`` um for ``j`` = 0 to ``R`` - 1,
 
-and carries VDD where ``i + j`` is even and VSS where it is odd. The map has 40
-bumps of each net. On the planned die of 787 x 224 um the sites lie at
-``x = 18.5 + 50i`` and ``y = 12 + 50j``, and all pads lie inside the die.
+and carries VDD where ``i + j`` is even and VSS where it is odd. The die as
+floorplanned (748.1 x 219.0 um) takes 15 columns and 4 rows, 30 bumps of each
+net, with sites at ``x = 24.0 + 50i`` and ``y = 34.5 + 50j``.
 
 Each bump is taken as feed points on each M9 strap of the bump's net whose centre
 line lies under the pad, at the pad's centre row and 8 um above and below it.
 With the strap pitch of section 10.1 this gives at least six points for each bump.
+The feed points are generated from the routed top level by scripts/bump_sources.py.
 
 In the interior, the farthest point from a VDD bump is a VSS site, whose four
-neighbours at 50 um are VDD, and the same holds for VSS. At the die corners that
-hold a site of the other net, the nearest bump of a net lies
-sqrt(18.5^2 + 62^2) = 64.7 um away. The worst-case distance from any cell to a
-bump of each net is therefore about 65 um. At an estimated 180 to 250 mW, each
-VDD bump carries about 6 to 9 mA (estimate).
+neighbours at 50 um are VDD, and the same holds for VSS. The die corners lie
+sqrt(24.0^2 + 34.5^2) = 42.0 um from the corner site, and at the corners whose
+site is of the other net, the nearest bump of a net lies
+sqrt(74.0^2 + 34.5^2) = 81.6 um away. At an estimated 180 to 250 mW, each VDD
+bump carries about 9 to 12 mA (estimate).
 
 11 Timing budgets
 -----------------

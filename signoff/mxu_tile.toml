@@ -44,6 +44,12 @@ modes      = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# In shift the same ports still come from rank A.
+[[timing.port]]
+name     = ["in_*", "drain_start", "rst_n"]
+modes    = ["shift"]
+input_ns = [0.02, 3.0]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

@@ -51,6 +51,9 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT_DIR)/mxu_tile_slow.lib $(SRAM_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT_DIR)/mxu_tile_fast.lib $(SRAM_LIBS)
 
+# The typical corner serves only the hand-off view for power.
+export TYP_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT_DIR)/mxu_tile_typ.lib $(SRAM_LIBS)
+
 # =============================================================================
 # Floorplan
 # =============================================================================
@@ -60,7 +63,7 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT_DIR)/mxu_tile_f
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/die_area.tcl
 export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_placement.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/spine_blockages.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/power_grid.tcl
 
 # Scan flip-flops replace the plain ones before the grid is built
@@ -84,6 +87,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 # Clock tree and repair
 # =============================================================================
 
+export PRE_CTS_TCL        = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE       = $(SDC_FILE)

@@ -4,7 +4,7 @@
 
 TOP_NUM_CORES      ?= 4
 TOP_WORK_HOME      ?= $(CURDIR)/build/ganymede_mxu
-TOP_TILE_ABSTRACT  ?= $(CURDIR)/build/mxu_tile/abstract
+TOP_TILE_ABSTRACT  ?= $(CURDIR)/build/views/mxu_tile
 
 # The platform overwrites DONT_USE_CELLS, so the flop without a scan twin is
 # barred here on the command line.
@@ -19,7 +19,7 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_ABSTRACT_FILES  = $(addprefix $(TOP_TILE_ABSTRACT)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views
 
 top-synth: $(TOP_ABSTRACT_FILES)
 	$(TOP_ORFS) synth
@@ -30,7 +30,44 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+top-cts:
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) grt
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+TOP_RESULTS = $(TOP_WORK_HOME)/results/asap7/ganymede_mxu/base
+TOP_VIEWS  := build/views/ganymede_mxu
+
+# Each corner's Liberty is written in a session of its own.
+top-views:
+	for corner in slow typ fast; do \
+	    $(TOP_ORFS) run CORNERS=$$corner TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+	        RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds  $(TOP_VIEWS)/ganymede_mxu.gds
+	cp $(TOP_RESULTS)/6_final.v    $(TOP_VIEWS)/ganymede_mxu.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/ganymede_mxu.spef
+	cp constraints/ganymede_mxu.func.sdc  $(TOP_VIEWS)/ganymede_mxu.func.sdc
+	cp constraints/ganymede_mxu.shift.sdc $(TOP_VIEWS)/ganymede_mxu.shift.sdc
+
 # Slow-corner timing of the placed top, with its ideal clocks
 .PHONY: top-placed-timing
 top-placed-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/placed_timing.tcl
+
+# Supply feed points of the bump map, from the grid built at floorplan
+.PHONY: top-bumps
+top-bumps:
+	openroad -python -exit -no_init -no_splash scripts/bump_sources.py \
+	    $(TOP_RESULTS)/2_floorplan.odb signoff/ganymede_mxu.bumps.toml

@@ -1,5 +1,84 @@
 # =============================================================================
-# post_cts.tcl  Port budgets against the built tree, then repair
+# post_cts.tcl  SRAM clocks, port budgets against the built tree, then repair
+# =============================================================================
+
+# =============================================================================
+# SRAM clock pins on the register tree
+# =============================================================================
+
+# Each SRAM takes the leaf net of the nearest ungated flip-flop on the same
+# clock, so it is clocked with the checker's registers around it.
+global sram_clock_pins
+set block [ord::get_db_block]
+
+proc leaf_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock port that a net comes from through buffers alone, or nothing where a
+# clock gate or other cell stands in the way.
+proc buffered_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] == 1} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set root [buffered_root $net]
+  if {$root ne ""} {
+    lappend leaves [list $net $root {*}[leaf_center $clock_pin]]
+  }
+}
+
+foreach entry $sram_clock_pins {
+  lassign $entry pin port
+  lassign [leaf_center $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net root leaf_x leaf_y
+    if {$root ne $port} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf net of the register tree for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "post_cts: %s/clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
+          [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# =============================================================================
+# Repair
 # =============================================================================
 
 # The port delays count from the mean clock arrival, which exists only once

@@ -16,7 +16,7 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds
-.PHONY: tile-lanes tile-abstract tile-timing tile-image tile-check tile-clean
+.PHONY: tile-lanes tile-abstract tile-views tile-timing tile-image tile-check tile-clean
 
 # =============================================================================
 # Stages
@@ -59,15 +59,28 @@ tile-lanes:
 # Views for the top level
 # =============================================================================
 
-TILE_ABSTRACT        := $(abspath $(TILE_WORK)/abstract)
+# The top can start from the placed tile's views, which lack the tree's
+# latency. Hand-off and sign-off take the routed tile's.
+TILE_ABSTRACT        ?= $(abspath $(TILE_WORK)/abstract)
 TILE_ABSTRACT_SOURCE ?= $(TILE_PLACED)
 
+# Each corner's Liberty is written in a session of its own.
 tile-abstract:
 	for corner in slow typ fast; do \
 	    $(TILE_MAKE) run CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
 	        TILE_ABSTRACT_DIR=$(TILE_ABSTRACT) \
 	        RUN_SCRIPT=$(abspath flow/mxu_tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+TILE_VIEWS := build/views/mxu_tile
+
+tile-views:
+	$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT=$(abspath $(TILE_VIEWS)) TILE_ABSTRACT_SOURCE=6_final
+	cp $(TILE_RESULTS)/6_final.gds   $(TILE_VIEWS)/mxu_tile.gds
+	cp $(TILE_RESULTS)/6_final.v     $(TILE_VIEWS)/mxu_tile.v
+	cp $(TILE_RESULTS)/6_final.spef  $(TILE_VIEWS)/mxu_tile.spef
+	cp constraints/mxu_tile.func.sdc  $(TILE_VIEWS)/mxu_tile.func.sdc
+	cp constraints/mxu_tile.shift.sdc $(TILE_VIEWS)/mxu_tile.shift.sdc
 
 # =============================================================================
 # Reports and checks

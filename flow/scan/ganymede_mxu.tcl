@@ -8,7 +8,6 @@ set ::scan_block_pins   {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 
 # Synchronizer first stages
 set ::scan_first_stage  {*sync*stage1*}
-set ::scan_stage_rename {stage1 stage2}
 
 # Chain k takes its share of the top's clk flops, then both chains of the
 # north tile 2k and of the south tile 2k+1 in column k.

@@ -4,11 +4,11 @@
 
 set block [ord::get_db_block]
 set ::scan_dbu [$block getDbUnitsPerMicron]
+set ::scan_port_buffer BUFx4_ASAP7_75t_R
 
 set ::scan_block_master  ""
 set ::scan_block_pins    {}
 set ::scan_first_stage   ""
-set ::scan_stage_rename  {}
 source [file join [file dirname [info script]] [$block getName].tcl]
 
 # =============================================================================
@@ -34,6 +34,16 @@ proc scan_driver {net} {
     }
   }
   return $drivers
+}
+
+proc scan_outputs {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
 }
 
 proc scan_has_loads {net} {
@@ -100,6 +110,37 @@ proc scan_remove_dangling {net} {
   foreach input $inputs {
     scan_remove_dangling $input
   }
+}
+
+# Flip-flop whose D pin a first stage drives, through the single gates of
+# buffering and of a synchronous reset.
+proc scan_second_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "scan_stitch: first stage [$inst getName] drives [llength $loads] pins"
+    }
+    set load   [lindex $loads 0]
+    set master [[[$load getInst] getMaster] getName]
+    if {[regexp {^SDFH} $master] && [[$load getMTerm] getName] eq "D"} {
+      return [[$load getInst] getName]
+    }
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+      error "scan_stitch: first stage [$inst getName] reaches $master before a flip-flop's D pin"
+    }
+    set outputs [scan_outputs [$load getInst]]
+    if {[llength $outputs] != 1} {
+      error "scan_stitch: first stage [$inst getName] reaches $master, which has [llength $outputs] outputs"
+    }
+    set net [[lindex $outputs 0] getNet]
+  }
+  error "scan_stitch: no second stage found for [$inst getName]"
 }
 
 proc scan_center {inst} {
@@ -179,10 +220,14 @@ foreach inst [$block getInsts] {
   set domain [dict get $clock_roots $clock_net]
 
   # A first stage goes straight ahead of its second stage, so that it feeds
-  # nothing else and can never end a chain.
+  # nothing else and can never end a chain. Synthesis names the second stage
+  # after the synchronizer's output, so it is found by connection.
   set name [$inst getName]
   if {$::scan_first_stage ne "" && [string match $::scan_first_stage $name]} {
-    set partner [string map $::scan_stage_rename $name]
+    set partner [scan_second_stage $inst]
+    if {[dict exists $first_stage $partner]} {
+      error "scan_stitch: $partner follows two first stages"
+    }
     dict set first_stage $partner $inst
     continue
   }
@@ -364,10 +409,23 @@ foreach chain $::scan_chains {
     scan_remove_dangling $old
     $input connect $previous
   } else {
+    # The flow buffered the ports while this one was still a constant, so
+    # the chain gets its own port buffer beside the pin.
     set bterm [$block findBTerm $scan_out]
     $bterm disconnect
     scan_remove_dangling $port_net
-    $bterm connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] \
+                  "scan_out_buffer_$chain_index"]
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain_index"]
+    [$buffer findITerm Y] connect $out_net
+    $bterm connect $out_net
+    lassign [scan_pin_center $bterm] pin_x pin_y
+    set core [$block getCoreArea]
+    set x [expr {min(max(round($pin_x * $::scan_dbu), [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(round($pin_y * $::scan_dbu), [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   set here [scan_pin_center [$block findBTerm $scan_out]]
   set wirelength [expr {$wirelength + abs([lindex $here 0] - [lindex $position 0])
