@@ -8,10 +8,11 @@ PYTHON         ?= python3
 SIGNOFF        ?= signoff
 export FLOW_HOME
 
-.PHONY: all test test-model bench-tile bench-top flow-tile early-tile clean
+.PHONY: all test test-model bench-tile bench-top flow-tile early-tile early-top clean
 all: test
 
 include $(wildcard flow/*/flow.mk)
+include flow/scan/scan.mk
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing
@@ -31,7 +32,15 @@ flow-tile: tile-place tile-check
 early-tile: flow-tile
 	$(SIGNOFF) run signoff/mxu_tile.toml --early $(TILE_RESULTS)/$(TILE_PLACED).odb --out build/signoff/ci_mxu_tile_early
 
-test: test-model bench-tile bench-top early-tile
+# The top is synthesized against the placed tile's views, which also give the
+# early run the tile's arcs.
+early-top: flow-tile
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory top-synth TOP_TILE_ABSTRACT=$(CURDIR)/build/mxu_tile/abstract
+	$(SIGNOFF) run signoff/ganymede_mxu.toml --early build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v \
+	    -D views=build/mxu_tile/abstract --out build/signoff/ci_ganymede_mxu_early
+
+test: test-model bench-tile bench-top early-tile early-top
 
 clean:
 	rm -rf build/*

@@ -147,7 +147,11 @@ loop length and pattern when a loop's first beat is accepted, and sends the
 pattern with each beat. Rank A, a single bank in the middle of the spine,
 broadcasts the beat, its marks, the pattern and each group's ``drain_start`` to
 the tiles. The core reset travels beside the data, one register a rank (the port
-rank, rank A, then the tiles and the result merge).
+rank, rank A, then the tiles and the result merge). Rank A holds two copies of
+the reset, one for the 16 tiles and one for the spine's units (checker, result
+merge, drain schedule), so the tiles' copy has the fanout of a data bit. The
+spine's copy is held inverted, because synthesis would merge two equal
+registers.
 
 2.5 Result merge
 ~~~~~~~~~~~~~~~~
@@ -272,8 +276,10 @@ A capture writes each accepted beat of the loop into its buffer at the beat's
 index. Line bits [127:0] go into one 256x128 SRAM, bits [255:128] into the other,
 and the sampled tile's weight word into the 256x32 SRAM. The sample also records
 its loop length and pattern, so a later APPLY cannot change its replay. The
-capture data is taken from rank A and pipelined to the checker. The sampled lane's
-drained result is taken from the result merge when the loop drains.
+capture data is taken from rank A and pipelined to the checker. The weight word
+is selected by a one-hot copy of the sampled tile number, which rotates with it
+and stands beside the select near rank A. The sampled lane's drained result is
+taken from the result merge when the loop drains.
 
 5.3 Replay
 ~~~~~~~~~~
@@ -290,7 +296,11 @@ and the replaying buffer is not written at all, so its read port is always free.
 Read data goes into a two-entry buffer between the SRAM outputs and the spare lane,
 and a read is started only when an entry is reserved for its data. The SRAM output
 is valid only in the cycle after a read and is registered into its entry in that
-cycle, whatever the spare lane does then.
+cycle, whatever the spare lane does then. The entries are kept in order, and the
+spare lane reads the head entry directly. The tap positions of the replayed
+sample are registered one cycle after the replay starts, a cycle before the first
+read data arrives, and each buffer's line is cut down to the tap bytes before the
+select between the two buffers.
 
 5.4 Compare and events
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +420,7 @@ event counters       clk > hclk  synchronizer  four 4-bit Gray counters, bit by 
 report valid         clk > hclk  synchronizer  four-phase valid and acknowledge
 report acknowledge   hclk > clk  synchronizer
 report data          clk > hclk  qualified     103 bits held while valid is high
-core reset status    clk > hclk  synchronizer  ``rst_n`` to ``STATUS.CORE_RESET``
+core reset status    clk > hclk  synchronizer  port rank's ``rst_n`` to STATUS.CORE_RESET
 fabric reset         hclk > clk  reset         ``hresetn`` to the core side of crossings
 ===================  ==========  ============  ============================================
 

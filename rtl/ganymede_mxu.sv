@@ -56,6 +56,8 @@ module ganymede_mxu
   logic                       apply_acknowledge;
 
   logic                       tile_rst_n;
+  logic                       spine_rst_n;
+  logic                       core_rst_n;
   logic                       tile_valid;
   logic                       tile_first;
   logic                       tile_last;
@@ -87,6 +89,8 @@ module ganymede_mxu
     .staged_interval   (staged_interval),
     .apply_acknowledge (apply_acknowledge),
     .tile_rst_n        (tile_rst_n),
+    .spine_rst_n       (spine_rst_n),
+    .core_rst_n        (core_rst_n),
     .tile_valid        (tile_valid),
     .tile_first        (tile_first),
     .tile_last         (tile_last),
@@ -138,7 +142,7 @@ module ganymede_mxu
 
   mxu_result_merge u_result_merge (
     .clk            (clk),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (spine_rst_n),
     .scan_en        (scan_en),
     .tile_out_valid (tile_out_valid),
     .tile_out_data  (tile_out_data),
@@ -181,7 +185,7 @@ module ganymede_mxu
 
   mxu_checker u_checker (
     .clk                (clk),
-    .rst_n              (tile_rst_n),
+    .rst_n              (spine_rst_n),
     .fabric_rst_n       (fabric_rst_n),
     .scan_en            (scan_en),
     .beat_valid         (tile_valid),
@@ -231,7 +235,7 @@ module ganymede_mxu
     .hreadyout          (hreadyout),
     .hresp              (hresp),
     .fault              (fault),
-    .core_rst_n         (rst_n),
+    .core_rst_n         (core_rst_n),
     .apply_request      (apply_request),
     .staged_base        (staged_base),
     .staged_stride2     (staged_stride2),

@@ -84,6 +84,18 @@ module mxu_checker
     end
   end
 
+  // The weight capture selects its tile by a one-hot copy of sample_tile,
+  // which stands beside the select near rank A instead of at the checker.
+  logic [15:0] capture_select;
+
+  always_ff @(posedge number_clk) begin
+    if (!rst_n) begin
+      capture_select <= 16'd1;
+    end else begin
+      capture_select <= {capture_select[14:0], capture_select[15]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_lane <= 3'd0;
@@ -135,6 +147,14 @@ module mxu_checker
   logic [7:0]              capture_index;
   logic [8*LINE_BYTES-1:0] capture_line;
   logic [WEIGHT_WIDTH-1:0] capture_weights;
+  logic [WEIGHT_WIDTH-1:0] selected_weights;
+
+  always_comb begin
+    selected_weights = '0;
+    for (int tile = 0; tile < 16; tile++) begin
+      selected_weights |= beat_wgt[WEIGHT_WIDTH*tile +: WEIGHT_WIDTH] & {WEIGHT_WIDTH{capture_select[tile]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,7 +176,13 @@ module mxu_checker
     capture_last    <= beat_last;
     capture_index   <= beat_index;
     capture_line    <= beat_feat;
-    capture_weights <= beat_wgt[WEIGHT_WIDTH*sample_tile +: WEIGHT_WIDTH];
+    capture_weights <= selected_weights;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && capture_beat) begin
+      select_follows_tile: assert (capture_select == 16'd1 << sample_tile);
+    end
   end
 
   // ===========================================================================
@@ -386,77 +412,100 @@ module mxu_checker
   // Window select
   // ===========================================================================
 
-  logic [LINE_BYTES-1:0][7:0] read_line;
   logic [WEIGHT_WIDTH-1:0]    read_weights;
   logic [2:0]                 replay_lane;
   logic [5:0]                 lane_offset;
   logic [TAPS-1:0][7:0]       read_taps;
 
-  assign read_line    = buffer_line[replay_buffer];
   assign read_weights = buffer_weights[replay_buffer];
   assign replay_lane  = buffer_lane[replay_buffer];
   assign lane_offset  = 6'(buffer_base[replay_buffer]) + (buffer_stride2[replay_buffer] ? {2'b0, replay_lane, 1'b0} : {3'b0, replay_lane});
 
+  // The positions follow the replayed buffer's record, which holds still
+  // through a replay, and are registered so that the SRAM data passes only
+  // the byte select. A read's data arrives two cycles after replay_buffer
+  // changes, and the positions are ready one cycle after it. The buffer that
+  // is not replayed gets position 32, which selects zero, so the two buffers'
+  // bytes are simply ORed.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    logic [5:0] position;
+    logic [5:0]      position;
+    logic [1:0][7:0] buffer_byte;
 
-    assign position       = lane_offset + (buffer_dilation2[replay_buffer] ? 6'(2 * tap) : 6'(tap));
-    assign read_taps[tap] = position[5] ? 8'd0 : read_line[position[4:0]];
+    assign position = lane_offset + (buffer_dilation2[replay_buffer] ? 6'(2 * tap) : 6'(tap));
+
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_byte
+      logic [LINE_BYTES-1:0][7:0] line;
+      logic [5:0]                 position_q;
+
+      always_ff @(posedge clk) begin
+        position_q <= (replay_buffer == 1'(buffer)) ? position : 6'd32;
+        position_ready: assert (!rst_n || !read_pending || replay_buffer != 1'(buffer) || position_q == position);
+      end
+
+      assign line                = buffer_line[buffer];
+      assign buffer_byte[buffer] = position_q[5] ? 8'd0 : line[position_q[4:0]];
+    end
+
+    assign read_taps[tap] = buffer_byte[0] | buffer_byte[1];
   end
 
   // ===========================================================================
   // Step buffer
   // ===========================================================================
 
-  logic [1:0]                             entry_full;
-  logic                                   write_select;
-  logic                                   read_select;
-  logic [1:0][TAPS-1:0][7:0]              entry_taps;
-  logic [1:0][WEIGHT_WIDTH-1:0]           entry_weights;
+  // Two entries in order. The spare lane reads the head register directly,
+  // so the select between entries stands ahead of the head, not ahead of the
+  // multipliers.
+  logic                    head_full;
+  logic                    tail_full;
+  logic                    head_load;
+  logic                    head_from_tail;
+  logic                    tail_load;
+  logic [TAPS-1:0][7:0]    head_taps;
+  logic [WEIGHT_WIDTH-1:0] head_weights;
+  logic [TAPS-1:0][7:0]    tail_taps;
+  logic [WEIGHT_WIDTH-1:0] tail_weights;
 
-  assign entry_count = 2'(entry_full[0]) + 2'(entry_full[1]);
+  assign entry_count    = 2'(head_full) + 2'(tail_full);
+  assign head_from_tail = consume & tail_full;
+  assign head_load      = head_from_tail | (read_pending & (~head_full | consume));
+  assign tail_load      = read_pending & head_full & (~consume | tail_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_full   <= 2'b00;
-      write_select <= 1'b0;
-      read_select  <= 1'b0;
+      head_full <= 1'b0;
+      tail_full <= 1'b0;
     end else begin
-      if (read_pending) begin
-        write_select <= ~write_select;
-      end
-      if (consume) begin
-        read_select <= ~read_select;
-      end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (read_pending && write_select == 1'(entry)) begin
-          entry_full[entry] <= 1'b1;
-        end else if (consume && read_select == 1'(entry)) begin
-          entry_full[entry] <= 1'b0;
-        end
-      end
+      head_full <= head_load | (head_full & ~consume);
+      tail_full <= tail_load | (tail_full & ~consume);
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic                    entry_clk;
-    logic [TAPS-1:0][7:0]    taps_q;
-    logic [WEIGHT_WIDTH-1:0] weights_q;
+  logic head_clk;
+  logic tail_clk;
 
-    mxu_clock_gate entry_gate (
-      .clk         (clk),
-      .enable      ((read_pending & write_select == 1'(entry)) | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  mxu_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      taps_q    <= read_taps;
-      weights_q <= read_weights;
-    end
+  mxu_clock_gate tail_gate (
+    .clk         (clk),
+    .enable      (tail_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
 
-    assign entry_taps[entry]    = taps_q;
-    assign entry_weights[entry] = weights_q;
+  always_ff @(posedge head_clk) begin
+    head_taps    <= head_from_tail ? tail_taps : read_taps;
+    head_weights <= head_from_tail ? tail_weights : read_weights;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_taps    <= read_taps;
+    tail_weights <= read_weights;
   end
 
   // ===========================================================================
@@ -502,8 +551,8 @@ module mxu_checker
     .tap_valid (consume),
     .tap_first (step_first),
     .tap_last  (step_last),
-    .features  (entry_taps[read_select]),
-    .weights   (entry_weights[read_select]),
+    .features  (head_taps),
+    .weights   (head_weights),
     .drain     (replayed)
   );
 

@@ -26,6 +26,8 @@ module mxu_sequencer
   output logic                         apply_acknowledge,
 
   output logic                         tile_rst_n,
+  output logic                         spine_rst_n,
+  output logic                         core_rst_n,
   output logic                         tile_valid,
   output logic                         tile_first,
   output logic                         tile_last,
@@ -62,6 +64,10 @@ module mxu_sequencer
     port_feat       <= feat_data;
     port_wgt        <= wgt_data;
   end
+
+  // The fabric's STATUS.CORE_RESET samples the port rank's copy, so the
+  // crossing starts at a flip-flop and not at the port.
+  assign core_rst_n = port_rst_n;
 
   logic beat;
 
@@ -222,6 +228,17 @@ module mxu_sequencer
   // Rank A
   // ===========================================================================
 
+  // The spine's units take their reset from a copy of their own, held with
+  // the opposite sense so that synthesis keeps it apart from the tiles' copy.
+  // The tiles' copy then drives 16 pins, as a data bit does.
+  logic spine_reset;
+
+  always_ff @(posedge clk) begin
+    spine_reset <= ~port_rst_n;
+  end
+
+  assign spine_rst_n = ~spine_reset;
+
   always_ff @(posedge clk) begin
     tile_rst_n <= port_rst_n;
     tile_valid <= beat;
@@ -262,7 +279,7 @@ module mxu_sequencer
   logic [DRAIN_DEPTH:1] drain_pipe;
 
   always_ff @(posedge clk) begin
-    if (!tile_rst_n) begin
+    if (!spine_rst_n) begin
       drain_pipe <= '0;
     end else begin
       drain_pipe <= {drain_pipe[DRAIN_DEPTH-1:1], tile_valid & tile_last};

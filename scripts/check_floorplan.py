@@ -24,11 +24,18 @@ TARGETS = {
         "pin_sides": [("*", "south")],
         "top_layer": "M6",
         "slvt_share_pct": 25.0,
+        "scan_chains": 2,
     },
 }
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SLVT_SUFFIX = "_SL"
+
+SCAN_FLOP = re.compile(r"^SDF")
+SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+SCAN_PASS = re.compile(r"^(BUF|HB|INV)")
+CLOCK_PASS = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
+FIRST_STAGE = "*sync*stage1*"
 
 ASAP7_LEFS = [
     "lef/asap7_tech_1x_201209.lef",
@@ -240,13 +247,161 @@ def check_slvt_share(block, limit):
              if not inst.getMaster().getName().startswith(PHYSICAL_ONLY)
              and inst.getMaster().getType() != "BLOCK"]
     if not logic:
-        raise CheckError("the design holds no standard cells")
+        return ["the design holds no standard cells"]
     slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith(SLVT_SUFFIX))
     share = 100.0 * slvt / len(logic)
     print(f"SLVT share   {share:6.2f} %  ({slvt} of {len(logic)} cells, limit {limit})")
     if share > limit:
         return [f"SLVT share {share:.2f}% is above {limit}%"]
     return []
+
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+def clock_root(net):
+    """Clock port behind a clock pin's net, through buffers, inverters and
+    clock gates. An odd number of inverters adds a tilde."""
+    inverted = False
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName() + ("~" if inverted else "")
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net.getName()}"
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if not CLOCK_PASS.match(master):
+            return f"{master} output {net.getName()}"
+        if "INV" in master:
+            inverted = not inverted
+        pin = "CLK" if master.startswith("ICG") else "A"
+        iterm = inst.findITerm(pin)
+        if iterm is None or iterm.getNet() is None:
+            return f"unconnected {master} {inst.getName()}"
+        net = iterm.getNet()
+    return "a clock path deeper than 64 cells"
+
+
+def scan_loads(net, block_pins):
+    """Scan elements that a net reaches through buffers and inverters: scan
+    flop SI pins, block scan inputs and scan output ports."""
+    found = []
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            match = SCAN_PORT.match(bterm.getName())
+            if bterm.getIoType() == "OUTPUT" and match and match.group(1) == "out":
+                found.append(("port", int(match.group(2)), bterm))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("flop", inst.getName(), inst))
+            elif master in block_pins and pin in block_pins[master]:
+                found.append(("block", f"{inst.getName()}/{pin}", (inst, block_pins[master][pin])))
+            elif SCAN_PASS.match(master):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        nets.append(output.getNet())
+    return found
+
+
+def shown(name):
+    return name.replace("\\", "")
+
+
+def check_chains(block, expected, block_pins=None):
+    """Every scan flop stitched, one chain a scan_in port, each unbroken from
+    scan_in[k] to scan_out[k] and in one clock domain, none ending on a
+    synchronizer first stage. block_pins maps a block master to its pairs of
+    scan input and output pins, which a chain passes through."""
+    block_pins = block_pins or {}
+    failures = []
+    ports = {"in": {}, "out": {}}
+    for bterm in block.getBTerms():
+        match = SCAN_PORT.match(bterm.getName())
+        if match:
+            ports[match.group(1)][int(match.group(2))] = bterm
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    blocks = [inst for inst in block.getInsts() if inst.getMaster().getName() in block_pins]
+    if not flops and not blocks:
+        return ["the design holds no scan flip-flop"]
+    if len(ports["in"]) != expected:
+        failures.append(f"{len(ports['in'])} scan_in ports, expected {expected} chains")
+    if sorted(ports["in"]) != sorted(ports["out"]):
+        failures.append(f"scan_in ports {sorted(ports['in'])} do not pair with scan_out ports {sorted(ports['out'])}")
+
+    unstitched = set()
+    for inst in flops:
+        scan_input = inst.findITerm("SI")
+        net = scan_input.getNet() if scan_input is not None else None
+        if net is None or not (net.getBTerms() or any(i.isOutputSignal() for i in net.getITerms())):
+            unstitched.add(inst.getName())
+    for name in sorted(unstitched)[:10]:
+        failures.append(f"scan flop {shown(name)} has no scan input")
+    if len(unstitched) > 10:
+        failures.append(f"{len(unstitched) - 10} more scan flops have no scan input")
+
+    chained = set()
+    for index, port in sorted(ports["in"].items()):
+        net = port.getNet()
+        last = port.getName()
+        domains = {}
+        length = 0
+        while True:
+            loads = scan_loads(net, block_pins) if net is not None else []
+            if len(loads) != 1:
+                state = "is broken" if not loads else f"forks to {len(loads)} scan inputs"
+                failures.append(f"chain {index} {state} after {shown(last)}")
+                break
+            kind, name, item = loads[0]
+            if kind == "port":
+                if name != index:
+                    failures.append(f"chain {index} ends at scan_out[{name}]")
+                if fnmatch.fnmatchcase(last, FIRST_STAGE):
+                    failures.append(f"chain {index} ends on synchronizer first stage {shown(last)}")
+                break
+            if name in chained:
+                failures.append(f"chain {index} meets {shown(name)} a second time")
+                break
+            chained.add(name)
+            length += 1
+            if kind == "flop":
+                clock = item.findITerm("CLK").getNet()
+                output = item.findITerm("QN") or item.findITerm("Q")
+                net = output.getNet() if output is not None else None
+            else:
+                inst, output_pin = item
+                clock = inst.findITerm("clk").getNet() if inst.findITerm("clk") is not None else None
+                net = inst.findITerm(output_pin).getNet()
+            domain = clock_root(clock) if clock is not None else "no clock"
+            domains.setdefault(domain, name)
+            last = name
+        if len(domains) > 1:
+            mixed = ", ".join(f"{domain} ({shown(first)})" for domain, first in sorted(domains.items()))
+            failures.append(f"chain {index} mixes clock domains: {mixed}")
+        print(f"chain {index:<3}  {length:6d} elements, clock {' '.join(sorted(domains)) or '-'}")
+
+    stray = [inst.getName() for inst in flops if inst.getName() not in chained and inst.getName() not in unstitched]
+    if stray:
+        failures.append(f"{len(stray)} scan flops are on no chain from a scan_in port, first {shown(stray[0])}")
+    for inst in blocks:
+        for pin in block_pins[inst.getMaster().getName()]:
+            if f"{inst.getName()}/{pin}" not in chained:
+                failures.append(f"{shown(inst.getName())}/{pin} is on no chain")
+    print(f"scan chains  {len(ports['in'])} from scan_in ports, {len(flops)} scan flops, {len(blocks)} blocks")
+    return failures
 
 
 # =============================================================================
@@ -270,6 +425,7 @@ def run(design, layout, config):
     failures += check_pin_sides(block, target["pin_sides"])
     failures += check_top_layer(block, target["top_layer"], settings)
     failures += check_slvt_share(block, target["slvt_share_pct"])
+    failures += check_chains(block, target["scan_chains"])
     return failures
 
 

@@ -15,7 +15,8 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CheckError, microns, read_settings, routing_level  # noqa: E402
+from check_floorplan import (CheckError, check_chains, check_slvt_share, microns,  # noqa: E402
+                             read_settings, routing_level)
 
 # =============================================================================
 # Targets
@@ -29,6 +30,11 @@ SRAMS = {"fakeram_256x128": 4, "fakeram7_256x32": 2}
 SRAM_ORIENTATIONS = ("R0", "MY")
 SRAM_PIN_CLEARANCE_UM = 4.0
 TOP_LAYER = "M7"
+SLVT_SHARE_PCT = 25.0
+
+# Chains 0 to 7 on clk and chain 8 on hclk, the tile chains passed through
+SCAN_CHAINS = 9
+TILE_SCAN_PINS = {"scan_in[0]": "scan_out[0]", "scan_in[1]": "scan_out[1]"}
 
 # Each port takes the side of the first pattern that matches its name, and
 # every pattern must match at least one port.
@@ -310,6 +316,8 @@ def run(layout, config, extra_lefs):
     failures += check_srams(block, geometry)
     failures += check_pins(block, geometry)
     failures += check_top_layer(block, settings)
+    failures += check_slvt_share(block, SLVT_SHARE_PCT)
+    failures += check_chains(block, SCAN_CHAINS, {TILE: TILE_SCAN_PINS})
     return failures
 
 

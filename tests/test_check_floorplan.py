@@ -15,11 +15,13 @@ CHECK = ROOT / "scripts" / "check_floorplan.py"
 
 SITE_WIDTH = 54
 ROW_HEIGHT = 270
-FLOP = ("DFFHQNx1_ASAP7_75t_R", 1080)
+SCAN_FLOP = ("SDFHx1_ASAP7_75t_R", 1350)
 
 
-def layout_def(rows, sites, margin, cells, pins):
-    """A small mxu_tile DEF in database units (1000 per um)."""
+def layout_def(rows, sites, margin, cells, pins, connections=None):
+    """A small mxu_tile DEF in database units (1000 per um). A pin may carry a
+    direction as a fifth item, and connections maps a net to its cell pins."""
+    connections = connections or {}
     width = 2 * margin + sites * SITE_WIDTH
     height = 2 * margin + rows * ROW_HEIGHT
     lines = [
@@ -39,28 +41,64 @@ def layout_def(rows, sites, margin, cells, pins):
         lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(pins)} ;")
-    for name, layer, x, y in pins:
+    for name, layer, x, y, *direction in pins:
         orient = "FS" if y else "N"
-        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+        lines.append(f"    - {name} + NET {name} + DIRECTION {(direction or ['INPUT'])[0]} + USE SIGNAL")
         lines.append(f"      + LAYER {layer} ( -12 0 ) ( 12 48 ) + PLACED ( {x} {y} ) {orient} ;")
     lines.append("END PINS")
-    lines.append(f"NETS {len(pins)} ;")
-    for name, *_ in pins:
-        lines.append(f"    - {name} ( PIN {name} ) + USE SIGNAL ;")
+    pin_names = [name for name, *_ in pins]
+    nets = pin_names + [net for net in connections if net not in pin_names]
+    lines.append(f"NETS {len(nets)} ;")
+    for net in nets:
+        ends = [f"( PIN {net} )"] if net in pin_names else []
+        ends += [f"( {cell} {pin} )" for cell, pin in connections.get(net, [])]
+        lines.append(f"    - {net} {' '.join(ends)} + USE SIGNAL ;")
     lines.append("END NETS")
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
 
 
-def good_layout():
-    # 20 rows of 160 sites give a 1.5:1 die, and 86 flops fill 53.75% of the core.
+def scan_layout(flops, chains, faults=()):
+    """A tile whose flops form chains from scan_in[k] to scan_out[k]. Faults:
+    'broken' leaves chain 0 open ahead of its eleventh flop, 'ends_on_stage1'
+    names the last flop of chain 1 as a synchronizer first stage, and
+    'inverted_clock' clocks one flop of chain 1 through an inverter."""
     rows, sites, margin = 20, 160, 540
-    master, width = FLOP
+    master, width = SCAN_FLOP
     per_row = sites * SITE_WIDTH // width
-    cells = [(f"flop_{index}", master, margin + width * (index % per_row), margin + ROW_HEIGHT * (index // per_row))
-             for index in range(86)]
-    pins = [("in_valid", "M5", 2000, 0), ("out_valid", "M5", 6000, 0)]
-    return layout_def(rows, sites, margin, cells, pins)
+    names = [f"flop_{index}" for index in range(flops)]
+    if "ends_on_stage1" in faults:
+        names[-1] = "u_sync_stage1_q"
+    cells = [(name, master, margin + width * (index % per_row), margin + ROW_HEIGHT * (index // per_row))
+             for index, name in enumerate(names)]
+    pins = [("in_valid", "M5", 2000, 0), ("out_valid", "M5", 6000, 0, "OUTPUT"), ("clk", "M5", 4000, 0)]
+    connections = {"clk": []}
+    share = flops // chains
+    for chain in range(chains):
+        members = names[chain * share:(chain + 1) * share if chain < chains - 1 else flops]
+        pins.append((f"scan_in[{chain}]", "M5", 7000 + 400 * chain, 0))
+        pins.append((f"scan_out[{chain}]", "M5", 1000 + 400 * chain, 0, "OUTPUT"))
+        previous = f"scan_in[{chain}]"
+        for position, name in enumerate(members):
+            if not ("broken" in faults and chain == 0 and position == 10):
+                connections.setdefault(previous, []).append((name, "SI"))
+            nxt = f"scan_out[{chain}]" if position == len(members) - 1 else f"chain_{chain}_{position}"
+            connections.setdefault(nxt, []).append((name, "QN"))
+            previous = nxt
+    for index, name in enumerate(names):
+        if "inverted_clock" in faults and index == flops - 2:
+            cells.append(("clock_inverter", "INVx1_ASAP7_75t_R", margin, margin + ROW_HEIGHT * 19))
+            connections["clk"].append(("clock_inverter", "A"))
+            connections["clk_inverted"] = [("clock_inverter", "Y"), (name, "CLK")]
+        else:
+            connections["clk"].append((name, "CLK"))
+    return layout_def(rows, sites, margin, cells, pins, connections)
+
+
+def good_layout():
+    # 20 rows of 160 sites give a 1.5:1 die, and 69 scan flops fill 53.9% of
+    # the core, in two chains.
+    return scan_layout(69, 2)
 
 
 def run_check(layout, config):
@@ -101,9 +139,32 @@ def test_bad_layout_fails_every_target():
         "MAX_ROUTING_LAYER is M7, above M6",
         "port scan_en has a pin on M7",
         "SLVT share 66.67% is above 25.0%",
+        "the design holds no scan flip-flop",
     ):
         assert f"FAIL  {expected}" in output, output
     assert "PASS" not in output
+
+
+def test_broken_chains_fail():
+    status, output = run_check(CASES / "floorplan_chains_bad.def", CASES / "floorplan_chains_bad.mk")
+    assert status == 1, output
+    for expected in (
+        "scan flop flop_10 has no scan input",
+        "chain 0 is broken after flop_9",
+        "23 scan flops are on no chain from a scan_in port, first flop_11",
+        "chain 1 ends on synchronizer first stage u_sync_stage1_q",
+        "chain 1 mixes clock domains: clk (flop_34), clk~ (flop_67)",
+    ):
+        assert f"FAIL  {expected}" in output, output
+    assert "PASS" not in output
+
+
+def test_missing_chain_fails(tmp_path):
+    layout = tmp_path / "one_chain.def"
+    layout.write_text(scan_layout(69, 1))
+    status, output = run_check(layout, write_config(tmp_path / "config.mk"))
+    assert status == 1, output
+    assert "FAIL  1 scan_in ports, expected 2 chains" in output
 
 
 def test_unparsed_setting_fails(tmp_path):
@@ -138,3 +199,9 @@ def test_bad_case_matches_its_generator():
     expected = layout_def(rows, sites, margin, cells, pins)
     committed = (CASES / "floorplan_bad.def").read_text()
     assert committed.split("\n", 4)[4] == expected, "regenerate tests/cases/floorplan_bad.def"
+
+
+def test_chains_case_matches_its_generator():
+    expected = scan_layout(69, 2, faults=("broken", "ends_on_stage1", "inverted_clock"))
+    committed = (CASES / "floorplan_chains_bad.def").read_text()
+    assert committed.split("\n", 4)[4] == expected, "regenerate tests/cases/floorplan_chains_bad.def"

@@ -11,7 +11,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 CHECK = ROOT / "scripts" / "check_top_floorplan.py"
-TILE_LEF = CASES / "top_tile.lef"
+TILE_LEF = CASES / "top_tile_scan.lef"
 
 # Database units, 1000 per um
 DIE = (730782, 216000)
@@ -68,11 +68,18 @@ def srams(orient=None, x_of=None):
     return [(name, master, x_of.get(name, x), y, orient.get(name, o)) for name, master, x, y, o in layout]
 
 
-def pins(side_of=None, layer_of=None):
+# Clock and scan ports beyond those above, hclk first so that it stays over
+# the channel between columns 0 and 1
+SCAN_PINS = [("hclk", "north", "M5")]
+SCAN_PINS += [(f"scan_in[{chain}]", "west", "M4") for chain in range(1, 9)]
+SCAN_PINS += [(f"scan_out[{chain}]", "east", "M4") for chain in range(1, 9)]
+
+
+def pins(side_of=None, layer_of=None, extra=()):
     side_of = side_of or {}
     layer_of = layer_of or {}
     placed = []
-    for index, (name, side, layer) in enumerate(PINS):
+    for index, (name, side, layer) in enumerate(PINS + list(extra)):
         side = side_of.get(name, side)
         layer = layer_of.get(name, layer)
         if side == "west":
@@ -84,7 +91,8 @@ def pins(side_of=None, layer_of=None):
     return placed
 
 
-def layout_def(components, ports):
+def layout_def(components, ports, connections=None):
+    connections = connections or {}
     lines = [
         "VERSION 5.8 ;",
         'DIVIDERCHAR "/" ;',
@@ -99,19 +107,72 @@ def layout_def(components, ports):
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(ports)} ;")
     for name, layer, x, y, orient, (x0, y0, x1, y1) in ports:
-        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+        direction = "OUTPUT" if name.startswith("scan_out") and connections else "INPUT"
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + LAYER {layer} ( {x0} {y0} ) ( {x1} {y1} ) + PLACED ( {x} {y} ) {orient} ;")
     lines.append("END PINS")
-    lines.append(f"NETS {len(ports)} ;")
-    for name, *_ in ports:
-        lines.append(f"    - {name} ( PIN {name} ) + USE SIGNAL ;")
+    pin_names = [name for name, *_ in ports]
+    nets = pin_names + [net for net in connections if net not in pin_names]
+    lines.append(f"NETS {len(nets)} ;")
+    for net in nets:
+        ends = [f"( PIN {net} )"] if net in pin_names else []
+        ends += [f"( {cell} {pin} )" for cell, pin in connections.get(net, [])]
+        lines.append(f"    - {net} {' '.join(ends)} + USE SIGNAL ;")
     lines.append("END NETS")
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
 
 
+def scan(faults=()):
+    """Top scan flops and nets: chain k runs through its own clk flop, then
+    both chains of tiles 2k and 2k+1, and chain 8 through two hclk flops.
+    Faults: 'slvt' makes the top flops SLVT, 'open_tile' leaves tile 7's
+    second chain unconnected, 'fabric_in_core' moves an hclk flop into chain
+    5, and 'ends_on_stage1' names the last flop of chain 8 as a synchronizer
+    first stage."""
+    vt = "SL" if "slvt" in faults else "R"
+    master = f"SDFHx1_ASAP7_75t_{vt}"
+    tile = "u_tile\\[{}\\].u_tile"
+    last_fabric = "u_fabric_sync_stage1_q" if "ends_on_stage1" in faults else "fabric_1"
+    cells = [(f"core_{chain}", master, 300000 + 2000 * chain, 100000, "R0") for chain in range(8)]
+    cells += [("fabric_0", master, 320000, 100000, "R0"), (last_fabric, master, 322000, 100000, "R0")]
+    connections = {"clk": [], "hclk": []}
+
+    def chain(index, elements):
+        previous = f"scan_in[{index}]"
+        for position, (name, scan_in, scan_out) in enumerate(elements):
+            connections.setdefault(previous, []).append((name, scan_in))
+            if "open_tile" in faults and name == tile.format(7) and scan_in == "scan_in[1]":
+                return
+            previous = f"scan_out[{index}]" if position == len(elements) - 1 else f"scan_{index}_{position}"
+            connections.setdefault(previous, []).append((name, scan_out))
+
+    for index in range(8):
+        elements = [(f"core_{index}", "SI", "QN")]
+        if "fabric_in_core" in faults and index == 5:
+            elements.append(("fabric_0", "SI", "QN"))
+        for number in (2 * index, 2 * index + 1):
+            elements += [(tile.format(number), f"scan_in[{pin}]", f"scan_out[{pin}]") for pin in (0, 1)]
+        chain(index, elements)
+    fabric = [(last_fabric, "SI", "QN")]
+    if "fabric_in_core" not in faults:
+        fabric.insert(0, ("fabric_0", "SI", "QN"))
+    chain(8, fabric)
+
+    connections["clk"] += [(f"core_{index}", "CLK") for index in range(8)]
+    connections["clk"] += [(tile.format(index), "clk") for index in range(16)]
+    connections["hclk"] += [("fabric_0", "CLK"), (last_fabric, "CLK")]
+    return cells, connections
+
+
 def good_layout():
-    return layout_def(tiles() + srams(), pins())
+    cells, connections = scan()
+    return layout_def(tiles() + srams() + cells, pins(extra=SCAN_PINS), connections)
+
+
+def chains_bad_layout():
+    cells, connections = scan(faults=("slvt", "open_tile", "fabric_in_core", "ends_on_stage1"))
+    return layout_def(tiles() + srams() + cells, pins(extra=SCAN_PINS), connections)
 
 
 def bad_layout():
@@ -165,6 +226,20 @@ def test_bad_layout_fails_every_target():
         "port fault is on M6, not on M5 or M7",
         "port wgt_data[0] has a pin on M8",
         "MAX_ROUTING_LAYER is M8, above M7",
+        "the design holds no standard cells",
+    ):
+        assert f"FAIL  {expected}" in output, output
+    assert "PASS" not in output
+
+
+def test_broken_chains_fail():
+    status, output = run_check(CASES / "top_floorplan_chains_bad.def", CASES / "top_floorplan_chains_bad.mk")
+    assert status == 1, output
+    for expected in (
+        "SLVT share 100.00% is above 25.0%",
+        "chain 3 is broken after u_tile[7].u_tile/scan_in[1]",
+        "chain 5 mixes clock domains: clk (core_5), hclk (fabric_0)",
+        "chain 8 ends on synchronizer first stage u_fabric_sync_stage1_q",
     ):
         assert f"FAIL  {expected}" in output, output
     assert "PASS" not in output
@@ -172,7 +247,9 @@ def test_bad_layout_fails_every_target():
 
 def test_missing_port_group_fails(tmp_path):
     layout = tmp_path / "no_fault.def"
-    layout.write_text(layout_def(tiles() + srams(), [pin for pin in pins() if pin[0] != "fault"]))
+    cells, connections = scan()
+    ports = [pin for pin in pins(extra=SCAN_PINS) if pin[0] != "fault"]
+    layout.write_text(layout_def(tiles() + srams() + cells, ports, connections))
     status, output = run_check(layout, write_config(tmp_path / "config.mk"))
     assert status == 1, output
     assert "FAIL  no port matches fault" in output
@@ -195,3 +272,8 @@ def test_crash_is_not_a_pass(tmp_path):
 def test_bad_case_matches_its_generator():
     committed = (CASES / "top_floorplan_bad.def").read_text()
     assert committed.split("\n", 4)[4] == bad_layout(), "regenerate tests/cases/top_floorplan_bad.def"
+
+
+def test_chains_case_matches_its_generator():
+    committed = (CASES / "top_floorplan_chains_bad.def").read_text()
+    assert committed.split("\n", 4)[4] == chains_bad_layout(), "regenerate tests/cases/top_floorplan_chains_bad.def"

@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 set ::clock_tree_built 1
 set ::top_abstract 1
-read_sdc $::env(TOP_SDC_FILE)
+read_sdc $::env(TOP_CONSTRAINTS_DIR)/ganymede_mxu.func.sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef

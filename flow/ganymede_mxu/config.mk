@@ -27,7 +27,8 @@ export VERILOG_FILES     ?= $(addprefix $(PROJECT_DIR)/rtl/, \
                               mxu_checker.sv \
                               mxu_ahb_regs.sv \
                               ganymede_mxu.sv)
-export SDC_FILE          ?= $(PROJECT_DIR)/constraints/ganymede_mxu.func.sdc
+export TOP_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE          ?= $(TOP_FLOW_DIR)/flow.sdc
 
 # The tile is a hardened block, so synthesis sees only its Liberty view. The
 # lane module is read as well, because the checker's spare lane is one.
@@ -80,8 +81,10 @@ export PLACE_DENSITY      = 0.35
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
-# Chains are stitched by location, tiles included, once cells have places
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
+# The output rank is moved to its pins, and the chains are stitched by
+# location, tiles included, once cells have places
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export SCAN_STITCH_TCL    = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 
 # =============================================================================
 # Clock tree and repair

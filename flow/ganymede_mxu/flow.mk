@@ -71,3 +71,14 @@ top-placed-timing:
 top-bumps:
 	openroad -python -exit -no_init -no_splash scripts/bump_sources.py \
 	    $(TOP_RESULTS)/2_floorplan.odb signoff/ganymede_mxu.bumps.toml
+
+# Layout picture of a stage, each unit in colour
+TOP_STAGE ?= 3_place
+TOP_IMAGE ?= build/ganymede_mxu/$(TOP_STAGE).png
+
+.PHONY: top-image
+top-image:
+	$(TOP_ORFS) $(TOP_STAGE).odb.def
+	$(PYTHON_EXE) flow/layout_image.py ganymede_mxu $(TOP_RESULTS)/$(TOP_STAGE).odb.def $(TOP_IMAGE) \
+	    $(TOP_TILE_ABSTRACT)/mxu_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef

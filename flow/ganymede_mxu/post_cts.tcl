@@ -86,6 +86,11 @@ foreach entry $sram_clock_pins {
 # flow has dropped SDC_FILE by this step, hence the project's own variable.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+
+# Scan inputs take data only in shift, at the 10 ns tester period, and
+# sign-off holds scan_en at 0 in func. Their setup bound here is that period,
+# so long chain hops do not steer the functional repair. Hold stays in.
+set_max_delay 9434 -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -95,7 +95,7 @@ tile-timing:
 
 tile-image:
 	$(TILE_MAKE) $(TILE_STAGE).odb.def
-	$(PYTHON_EXE) flow/mxu_tile/layout_image.py $(TILE_RESULTS)/$(TILE_STAGE).odb.def $(TILE_IMAGE)
+	$(PYTHON_EXE) flow/layout_image.py mxu_tile $(TILE_RESULTS)/$(TILE_STAGE).odb.def $(TILE_IMAGE)
 
 tile-check:
 	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py \

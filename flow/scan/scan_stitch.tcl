@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set ::scan_dbu [$block getDbUnitsPerMicron]
 set ::scan_port_buffer BUFx4_ASAP7_75t_R
+set ::scan_tail        0
 
 set ::scan_block_master  ""
 set ::scan_block_pins    {}
@@ -283,10 +284,26 @@ if {$::scan_block_master ne ""} {
 # =============================================================================
 
 # A domain's flip-flops are shared out west to east, in equal numbers, among
-# its chains in the order of the configuration.
+# its chains in the order of the configuration. Where the scan outputs stand
+# on the east edge, each chain of a domain with several also takes a tail of
+# the easternmost flip-flops, after its blocks, so that it ends near its pin.
+proc scan_ordered {group start_x first_stage} {
+  set ordered {}
+  foreach flop [scan_snake $group $start_x] {
+    set name [$flop getName]
+    if {[dict exists $first_stage $name]} {
+      lappend ordered [dict get $first_stage $name]
+    }
+    lappend ordered $flop
+  }
+  return $ordered
+}
+
 set orders {}
+set tails  {}
 foreach chain $::scan_chains {
   lappend orders {}
+  lappend tails {}
 }
 dict for {domain flops} $domains {
   set members {}
@@ -297,9 +314,28 @@ dict for {domain flops} $domains {
     }
     incr index
   }
-  set by_x [lsort -real -index 1 [lmap flop $flops {list $flop [lindex [scan_center $flop] 0]}]]
-  set count [llength $by_x]
+  set by_x  [lsort -real -index 1 [lmap flop $flops {list $flop [lindex [scan_center $flop] 0]}]]
   set share [llength $members]
+
+  if {$::scan_tail > 0 && $share > 1} {
+    set tail_count [expr {$::scan_tail * $share}]
+    set tail_items [lrange $by_x end-[expr {$tail_count - 1}] end]
+    set by_x       [lrange $by_x 0 end-$tail_count]
+
+    # Tails go to the chains in the order of their output pins, south first
+    set by_pin [lsort -real -index 1 [lmap member $members {
+      list $member [lindex [scan_pin_center [$block findBTerm [lindex $::scan_chains $member 2]]] 1]}]]
+    set by_y [lsort -real -index 1 [lmap item $tail_items {
+      list [lindex $item 0] [lindex [scan_center [lindex $item 0]] 1]}]]
+    for {set part 0} {$part < $share} {incr part} {
+      set group [lmap item [lrange $by_y [expr {$part * $::scan_tail}] \
+                   [expr {($part + 1) * $::scan_tail - 1}]] {lindex $item 0}]
+      set start_x [lindex [scan_center [lindex $group 0]] 0]
+      lset tails [lindex $by_pin $part 0] [scan_ordered $group $start_x $first_stage]
+    }
+  }
+
+  set count [llength $by_x]
   for {set part 0} {$part < $share} {incr part} {
     set first [expr {$part * $count / $share}]
     set last  [expr {($part + 1) * $count / $share - 1}]
@@ -308,16 +344,7 @@ dict for {domain flops} $domains {
     set chain_index [lindex $members $part]
     set scan_in [lindex $::scan_chains $chain_index 1]
     set start_x [lindex [scan_pin_center [$block findBTerm $scan_in]] 0]
-
-    set ordered {}
-    foreach flop [scan_snake $group $start_x] {
-      set name [$flop getName]
-      if {[dict exists $first_stage $name]} {
-        lappend ordered [dict get $first_stage $name]
-      }
-      lappend ordered $flop
-    }
-    lset orders $chain_index $ordered
+    lset orders $chain_index [scan_ordered $group $start_x $first_stage]
   }
 }
 
@@ -338,7 +365,7 @@ set chain_index 0
 foreach chain $::scan_chains {
   lassign $chain domain scan_in scan_out chain_blocks
   set flops [lindex $orders $chain_index]
-  if {[llength $flops] == 0 && [llength $chain_blocks] == 0} {
+  if {[llength $flops] + [llength [lindex $tails $chain_index]] == 0 && [llength $chain_blocks] == 0} {
     error "scan_stitch: chain $chain_index has no flip-flops"
   }
 
@@ -394,6 +421,21 @@ foreach chain $::scan_chains {
     }
   }
 
+  foreach flop [lindex $tails $chain_index] {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_${chain_index}_[$flop getName]"]
+    }
+    set previous [$output getNet]
+    set here [scan_center $flop]
+    set wirelength [expr {$wirelength + abs([lindex $here 0] - [lindex $position 0])
+                                      + abs([lindex $here 1] - [lindex $position 1])}]
+    set position  $here
+    set last_name [$flop getName]
+    puts $chain_file "flop [$flop getName]"
+  }
+
   # Keep the port buffer if the flow has placed one, and drop the constant
   # that the RTL ties to the output.
   set port_net [scan_port_net $block $scan_out]
@@ -436,7 +478,7 @@ foreach chain $::scan_chains {
     error "scan_stitch: chain $chain_index ends on first stage $last_name"
   }
   puts [format "scan_stitch: chain %d  %-5s %-12s %5d flops %2d blocks %8.0f um  last %s" \
-          $chain_index $domain $scan_in [llength $flops] [llength $chain_blocks] \
+          $chain_index $domain $scan_in [expr {[llength $flops] + [llength [lindex $tails $chain_index]]}] [llength $chain_blocks] \
           $wirelength $last_name]
   incr chain_index
 }

@@ -1,0 +1,62 @@
+# =============================================================================
+# post_global_place.tcl  Output rank at its pins, then scan stitching
+# =============================================================================
+
+# The output rank has 441 ps from its clock to the pins (472 ps of the period
+# are outside), so each of its flip-flops is moved beside its own pin at the
+# east edge, with the inverter and buffers between them. The global placer
+# would leave them between the pair ranks. The detailed placer makes the
+# moves legal.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set edge_margin [ord::microns_to_dbu 1.0]
+
+# Port that a net reaches through buffers and inverters alone, searched
+# breadth first, and the cells on the way to it
+proc driven_port {net} {
+  set front [list [list $net {}]]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net cells
+      if {[llength [$net getBTerms]] > 0} {
+        return [list [lindex [$net getBTerms] 0] $cells]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [list [[$inst findITerm Y] getNet] [concat $cells [list $inst]]]
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_result_merge\.res_(data|valid)} [$inst getName]]
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set found [driven_port [[$inst findITerm QN] getNet]]
+  if {$found eq ""} {
+    error "post_global_place: no port found behind [$inst getName]"
+  }
+  lassign $found port cells
+  set pin_box [$port getBBox]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set x [expr {[$core xMax] - $edge_margin}]
+  foreach cell [concat [list $inst] $cells] {
+    set x [expr {$x - [[$cell getMaster] getWidth]}]
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+puts "post_global_place: $moved output rank flip-flops moved beside their pins"
+if {$moved != 257} {
+  error "post_global_place: expected 257 output rank flip-flops, moved $moved"
+}
+
+source $::env(SCAN_STITCH_TCL)

@@ -1,0 +1,11 @@
+# =============================================================================
+# mini.open.sdc  Mini top with its output left unconstrained
+# =============================================================================
+
+create_clock -name clk -period 300 [get_ports clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_input_delay -clock clk 50 [get_ports din]

@@ -1,0 +1,12 @@
+# =============================================================================
+# mini.tight.sdc  Mini top at a period its tile path cannot meet
+# =============================================================================
+
+create_clock -name clk -period 150 [get_ports clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_input_delay  -clock clk 50 [get_ports din]
+set_output_delay -clock clk 50 [get_ports dout]
