@@ -451,11 +451,20 @@ scheme in the top's sign-off configuration.
 Clock gates are ``mxu_clock_gate`` wrappers of ICGx1_ASAP7_75t_R. They sit on
 the register groups of 16 bits or more with a common enable: the tile input
 register, the tap register, the lane stages, the drain registers, rank A, the
-pair ranks, the sequencer's copy and shadow, the checker's groups and the wide
-``hclk`` registers. ``scan_en`` drives the test enable of all gates, so gated
-groups shift. The port rank and the output rank are not gated, because a gate
-ahead of them would move their clock away from the arrival that the port budgets
-are measured against.
+sequencer's copy and shadow, the checker's groups and the wide ``hclk``
+registers. ``scan_en`` drives the test enable of all gates, so gated groups
+shift. The port rank and the output rank are not gated, because a gate ahead of
+them would move their clock away from the arrival that the port budgets are
+measured against. The pair ranks are not gated either, because their enable
+would be the OR of eight tiles' valids, which arrive after the tiles' own clock
+tree and missed the gate's clock by 220 ps after the top's tree was built.
+
+The tree builder hangs each clock gate at the level of the macro sinks, so the
+gated branches come out early against the ungated registers, which are
+balanced to the tiles' inner registers. After the tree, each gate whose
+registers arrive more than 15 ps before the median of the ungated registers of
+its clock gets a chain of buffers ahead of its clock pin
+(flow/ganymede_mxu/balance_gates.tcl).
 
 Scan is full scan with nine chains at the top and two in each tile. Chains never
 mix the two domains, and no chain ends on the first stage of a synchronizer. The

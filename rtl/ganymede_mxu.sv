@@ -143,7 +143,6 @@ module ganymede_mxu
   mxu_result_merge u_result_merge (
     .clk            (clk),
     .tile_rst_n     (spine_rst_n),
-    .scan_en        (scan_en),
     .tile_out_valid (tile_out_valid),
     .tile_out_data  (tile_out_data),
     .res_valid      (res_valid),

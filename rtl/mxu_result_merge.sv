@@ -7,7 +7,6 @@ module mxu_result_merge
 (
   input  logic                      clk,
   input  logic                      tile_rst_n,
-  input  logic                      scan_en,
 
   input  logic [15:0]               tile_out_valid,
   input  logic [15:0][DRAIN_WIDTH-1:0] tile_out_data,
@@ -35,7 +34,6 @@ module mxu_result_merge
   for (genvar rank = 0; rank < 2; rank++) begin : g_pair
     logic                     any_valid;
     logic [4*DRAIN_WIDTH-1:0] merged;
-    logic                     pair_clk;
     logic                     valid_q;
     logic [4*DRAIN_WIDTH-1:0] data_q;
 
@@ -45,15 +43,9 @@ module mxu_result_merge
       assign merged[DRAIN_WIDTH*slot +: DRAIN_WIDTH] = tile_out_data[8*rank + slot] | tile_out_data[8*rank + 4 + slot];
     end
 
-    // Loading one more cycle after the last word leaves the data at zero.
-    mxu_clock_gate pair_gate (
-      .clk         (clk),
-      .enable      (any_valid | valid_q | ~merge_rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
+    // The pair ranks load every cycle. A clock gate would need the tiles'
+    // valids, which arrive after the tiles' own tree, ahead of its clock pin.
+    always_ff @(posedge clk) begin
       valid_q <= merge_rst_n & any_valid;
       data_q  <= merged;
     end

@@ -68,3 +68,30 @@ reason = "flip-flops are swapped for scan flip-flops after floorplan and stitche
 what   = "unread_input"
 names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "bursts are served as single transfers, and protection and lock carry no meaning for the register file"
+
+# =============================================================================
+# Crossings between clk and hclk
+# =============================================================================
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.loop_len", "u_ahb_regs.pattern", "u_ahb_regs.interval"]
+reason = "staging words, held while the APPLY request or its acknowledge is high; the core copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_checker.report_sample", "u_checker.report_lane", "u_checker.report_drained", "u_checker.report_replayed"]
+reason = "first-fault record, held while report_valid is high; the fabric loads it when the synchronized valid rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["checks_gray", "misaligned_gray", "mismatches_gray", "skipped_gray",
+          "u_checker.checks_gray[0]", "u_checker.misaligned_gray[0]", "u_checker.mismatches_gray[0]", "u_checker.skipped_gray[0]",
+          "u_ahb_regs.apply_request", "u_ahb_regs.inject_request", "u_ahb_regs.report_acknowledge",
+          "u_checker.inject_acknowledge", "u_checker.report_valid", "u_sequencer.apply_acknowledge"]
+reason = "handshake levels and 4-bit Gray event counts, each bit through a two-stage mxu_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_reset_hold", "u_sequencer.core_rst_n"]
+reason = "hresetn from an hclk flop into the core's crossing state, and the port rank's rst_n into STATUS.CORE_RESET, each through a two-stage mxu_sync"

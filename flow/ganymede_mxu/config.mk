@@ -95,3 +95,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE       = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 10
+
+# =============================================================================
+# Final report
+# =============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

@@ -78,7 +78,7 @@ foreach entry $sram_clock_pins {
 }
 
 # =============================================================================
-# Repair
+# Constraints on the built tree, gate balance and repair
 # =============================================================================
 
 # The port delays count from the mean clock arrival, which exists only once
@@ -91,9 +91,19 @@ read_sdc $::env(TOP_SDC_FILE)
 # sign-off holds scan_en at 0 in func. Their setup bound here is that period,
 # so long chain hops do not steer the functional repair. Hold stays in.
 set_max_delay 9434 -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+
+source [file join [file dirname [info script]] balance_gates.tcl]
+
+# The tree as built and balanced, before any repair
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 estimate_parasitics -placement
 
-repair_timing_helper
+# The top's tree is about 800 ps deep, so the 5% derates cost the port rank
+# and the SRAM inputs about 80 ps of hold against their 0 ps minimum input
+# delay. That repair takes more than the default fifth of the cell count in
+# buffers, which stopped the step at 10,106 buffers (RSZ-0060).
+repair_timing_helper -max_buffer_percent 80
 
 detailed_placement
 check_placement -verbose

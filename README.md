@@ -15,41 +15,54 @@ plan review in doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, both benches,
-constraints and the tile flow through global route exist. The top is placed
-for the first time but not yet judged. No level has been routed in detail, so
-no whole `signoff run` has been made.
+The design is **not signed off**. The tile `mxu_tile` is signed off: its
+whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top is
+placed within the placed-timing bound and is being taken through its clock
+tree and routing. No whole run of the top has been made yet.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_macs_per_cycle`) | at least 384 | 384.00 | top bench, test=workload (RTL) | 3601f94 |
-| Loops per completed check (`bench_loops_per_check`) | at most 10 | 8.25 | top bench, test=check_rate (RTL) | 3601f94 |
-| Tile placed setup WNS, slow corner, 5% OCV | at least -47 ps | +20.6 ps | runs/003 | 9e32041 |
-| Tile setup WNS after tree, global route | at least -47 ps | +0.04 ps | runs/004 | 9e32041 |
-| Tile global-route overflow | 0 | 0 | runs/004 | 9e32041 |
-| Tile utilization | 54% | 54.10% | runs/003 | 9e32041 |
-| Tile aspect (width:height) | 1.5 | 1.490 | runs/003 | 9e32041 |
-| SLVT share per level | at most 25% | tile 0% | runs/001 | 9e32041 |
+| Throughput (`bench_macs_per_cycle`) | at least 384 | 384.00 | top bench, test=workload (RTL) | 10a3204 |
+| Loops per completed check (`bench_loops_per_check`) | at most 10 | 8.25 | top bench, test=check_rate (RTL) | 10a3204 |
+| Tile sign-off (`signoff run signoff/mxu_tile.toml`) | SIGNOFF PASS | SIGNOFF PASS | runs/005 | 58b1611 |
+| Tile setup slack, sign-off, slow corner | at least 0 | +23.3 ps | runs/005 | 58b1611 |
+| Tile hold slack, sign-off, fast corner | at least 0 | +11.5 ps | runs/005 | 58b1611 |
+| Tile static IR drop | 0.5% | 0.45% (VDD) | runs/005 | 58b1611 |
+| Tile power, workload | | 9.72 mW | runs/005 | 58b1611 |
+| Tile placed setup WNS, slow corner | at least -47 ps | -5.7 ps | runs/005 | 58b1611 |
+| Tile utilization, placed | 54% | 54.05% | runs/005 | 58b1611 |
+| Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
+| Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
+| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps | runs/006 | 10a3204 |
+| SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 10a3204 |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
-| Top placed setup WNS | at least -47 ps | not yet measured | | |
-| Port to tap latency | at most 5 cycles | 4 edges by design, held by RTL assertions | top bench | 3601f94 |
-| Coverage, top bench | 90% lines and branches | 100% lines, 99.5% branches | `signoff --only coverage` | f4688e8 |
-| Mutants, top bench | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` | f4688e8 |
-| Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 9e32041 |
-| Static IR drop | 0.5% tile, 2.5% top | not yet measured | | |
-| DRC, LVS, routed timing, power | sign-off | not yet run | | |
+| Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | this commit |
+| Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 10a3204 |
+| Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 10a3204 |
+| Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
+| Scan shift, tile and top | every chain | tile 2 chains (routed tile), top 9 chains, 30,610 flops (placed top) | `make scan-shift-tile`, `scan-shift-top` | this commit |
+| Top static IR drop | 2.5% | not yet measured | | |
+| Top DRC, LVS, routed timing, power | sign-off | not yet run | | |
 
 Known weaknesses:
-- Two top mutants survive: the reset term of one replay-buffer entry's clock
-  gate enable (mxu_checker.sv:448), and bit 2 of the lane in the first-fault
-  record (mxu_checker.sv:630). The second needs a faulted sample with lane 4 or
-  5, which comes only after 64 captures. No run reaches it yet.
-- The SRAM bay lies under tile columns 6 and 7, so the broadcast to those tiles
-  and the pair-rank wires cross it as well as the result wires. Its global-route
-  congestion is not yet measured (doc/specification.rst, section 8.2).
+- The top's tree builder hangs clock gates at the macro sinks' level, so gated
+  branches come out early. A project script adds buffers ahead of early gates
+  after the tree (doc/specification.rst, section 7).
+- The sequencer with rank A was placed at the west end and not in the middle of
+  the spine, and the control block near the checker and not under its pins
+  (runs/006). Both meet the placed bound, with the broadcast to column 7 and
+  `hrdata` as the shortest paths.
+- Flat timing counts `at_mean_arrival` over all registers, the tiles' inner
+  ones included, so its port slacks are taken from a different mean arrival
+  than the top's own run.
+- In `shift`, OpenSTA passes no rising edge through a clock gate whose test
+  enable is held at 1, so the project's flat timing sees the gated registers
+  as unclocked in that mode. `signoff` times them.
+- The scan shift simulation holds the functional inputs at 0 and checks a
+  chain's clock only by running the two clocks in both orders.
 - The tile is 23% under the planned 26,000 cells (runs/002). The planned size
   is corrected in the specification rather than padded.
 
@@ -57,12 +70,14 @@ Known weaknesses:
 
 Closed: specification and review table, reference model with its tests, RTL of
 both levels, tile and top benches (all runs pass on RTL), constraints of both
-levels and modes, the tile flow through global route, the lane-count sweep.
+levels and modes, scan insertion and stitching at both levels, the tile to GDS
+with its hand-off views and SIGNOFF PASS, the top placed within the bound, the
+project's scripts (scan shift, four-state, flat timing, clock report,
+port-to-tap, floorplan and chain checks, bump feed points), each with a failing
+case in tests/.
 
-Open: scan stitching in the flows (scripts in flow/scan, not yet hooked), the
-top's placed timing, clock trees, routing, GDS and hand-off views, the
-project's own flat timing, scan shift and four-state scripts, and a whole
-`signoff run` at each level.
+Open: the top's clock tree, routing, GDS and views, its whole `signoff run`,
+flat timing on the routed netlists, `make signoff`, and the RTL freeze.
 
 ## Tools
 
@@ -75,9 +90,17 @@ kit and its fakeram views come from the flow's platform folder.
 
 - `make test` runs what CI runs: the model and script tests, `signoff run
   --only lock,design,bench,mutants` at both levels, the tile flow through
-  placement with its floorplan check, and `signoff run --early` on the placed
-  tile.
-- `make tile-place`, `make tile-abstract`, `make top-place` run the flows.
+  placement with its floorplan check, `signoff run --early` on the placed tile,
+  and the top's synthesis with `signoff run --early` on its netlist.
+- `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` and
+  `tile-views` take the tile to its hand-off views in build/views/mxu_tile.
+- `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` and
+  `top-views` do the same for the top, from the tile's views.
+- `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`,
+  `clock-report-tile`, `clock-report-top`, `port-to-tap`, `tile-check` and
+  `top-check` run the project's own checks.
+- `make top-bumps` writes the bump feed points (signoff/ganymede_mxu.bumps.toml,
+  generated, from scripts/bump_sources.py).
 - `make tile-lanes` repeats the lane-count sweep.
 
 build/ is made by the flows and is never committed.
