@@ -25,8 +25,8 @@ commit of each figure.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_macs_per_cycle`) | at least 384 | 384.00 | top bench, test=workload (RTL) | 10a3204 |
-| Loops per completed check (`bench_loops_per_check`) | at most 10 | 8.25 | top bench, test=check_rate (RTL) | 10a3204 |
+| Throughput (`bench_macs_per_cycle`) | at least 384 | 384.00 | top bench, test=workload (RTL) | 8f2584c |
+| Loops per completed check (`bench_loops_per_check`) | at most 10 | 8.25 | top bench, test=check_rate (RTL) | 8f2584c |
 | Tile sign-off (`signoff run signoff/mxu_tile.toml`) | SIGNOFF PASS | SIGNOFF PASS | runs/005 | 58b1611 |
 | Tile setup slack, sign-off, slow corner | at least 0 | +23.3 ps | runs/005 | 58b1611 |
 | Tile hold slack, sign-off, fast corner | at least 0 | +11.5 ps | runs/005 | 58b1611 |
@@ -36,14 +36,14 @@ commit of each figure.
 | Tile utilization, placed | 54% | 54.05% | runs/005 | 58b1611 |
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
-| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps | runs/006 | 10a3204 |
-| SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 10a3204 |
+| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps | runs/006 | 8f2584c |
+| SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 8f2584c |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
-| Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | this commit |
-| Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 10a3204 |
-| Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 10a3204 |
+| Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | 8f2584c |
+| Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
+| Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Scan shift, tile and top | every chain | tile 2 chains (routed tile), top 9 chains, 30,610 flops (placed top) | `make scan-shift-tile`, `scan-shift-top` | this commit |
+| Scan shift, tile and top | every chain | tile 2 chains (routed tile), top 9 chains, 30,610 flops (placed top) | `make scan-shift-tile`, `scan-shift-top` | 8f2584c |
 | Top static IR drop | 2.5% | not yet measured | | |
 | Top DRC, LVS, routed timing, power | sign-off | not yet run | | |
 
