@@ -524,7 +524,7 @@ tile and the SRAM height as derived below.
 ==================  ==========================================  ============
 Dimension           Sum                                         Value
 ==================  ==========================================  ============
-Spine height        84 (SRAM) + 2 x 6 (halo and routing strip)  96 um
+Spine height        84 (SRAM) + 2 x 15 (halo and routing band)  114 um
 Die width           3 + 8 x 91 + 7 x 7.5 + 3                    about 787 um
 Die height          3 + 61 + 96 + 61 + 3                        about 224 um
 Die area                                                        0.176 mm2
@@ -546,8 +546,11 @@ SRAM bay                    about 677 to 787       checker, six SRAMs, output ra
 
 The SRAMs block M1 to M4, so they stand at the east end, away from the 768 input
 wires between the port rank and rank A. They are placed R0 or MY, with their pins
-facing channels that hold the checker's logic. Each stands 84 um tall in the 96 um
-spine, with a 2 um halo and a 4 um routing strip above and below. The output rank
+facing 30 um channels that hold the checker's logic (12 um channels overflowed
+at global route, runs/007). Each stands 84 um tall in the 96 um
+spine, with a 2 um halo and a 13 um routing band above and below. The bands
+carry the broadcast to the tiles of columns 6 and 7, whose pins face the bay
+(4 um strips overflowed at global route, runs/007). The output rank
 sits in a channel at the east edge, which keeps the result pins reachable on M4 and
 M6.
 
@@ -644,8 +647,8 @@ the origin, site (``i``, ``j``) of a grid of ``C`` columns and ``R`` rows stands
 - ``y = H / 2 + 50 (j - (R - 1) / 2)`` um for ``j`` = 0 to ``R`` - 1,
 
 and carries VDD where ``i + j`` is even and VSS where it is odd. The die as
-floorplanned (748.1 x 219.0 um) takes 15 columns and 4 rows, 30 bumps of each
-net, with sites at ``x = 24.0 + 50i`` and ``y = 34.5 + 50j``.
+floorplanned (748.1 x 237.1 um) takes 15 columns and 5 rows, 38 VDD and 37 VSS
+bumps, with sites at ``x = 24.0 + 50i`` and ``y = 18.5 + 50j``.
 
 Each bump is taken as feed points on each M9 strap of the bump's net whose centre
 line lies under the pad, at the pad's centre row and 8 um above and below it.
@@ -654,10 +657,10 @@ The feed points are generated from the routed top level by scripts/bump_sources.
 
 In the interior, the farthest point from a VDD bump is a VSS site, whose four
 neighbours at 50 um are VDD, and the same holds for VSS. The die corners lie
-sqrt(24.0^2 + 34.5^2) = 42.0 um from the corner site, and at the corners whose
+sqrt(24.0^2 + 18.5^2) = 30.3 um from the corner site, and at the corners whose
 site is of the other net, the nearest bump of a net lies
-sqrt(74.0^2 + 34.5^2) = 81.6 um away. At an estimated 180 to 250 mW, each VDD
-bump carries about 9 to 12 mA (estimate).
+sqrt(74.0^2 + 18.5^2) = 76.3 um away. At an estimated 180 to 250 mW, each VDD
+bump carries about 7 to 10 mA (estimate).
 
 11 Timing budgets
 -----------------

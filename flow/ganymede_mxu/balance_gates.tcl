@@ -120,6 +120,39 @@ proc gate_state {gates} {
 }
 
 # =============================================================================
+# Tiles
+# =============================================================================
+
+# A tile's registers stand behind its own tree, whose depth its slow view
+# gives as the clock tree path. The tree builder leaves the tiles' pins early
+# by more than that, so each tile's clock pin gets a chain as well.
+set tile_depth ""
+foreach library $::env(SLOW_LIB_FILES) {
+  if {[string match *mxu_tile_slow.lib $library]} {
+    set text [read [set handle [open $library]]]
+    close $handle
+    set depths {}
+    foreach kind {min max} {
+      if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        error "balance_gates: no ${kind}_clock_tree_path in $library"
+      }
+      lappend depths $value
+    }
+    set tile_depth [mean $depths]
+  }
+}
+if {$tile_depth eq ""} {
+  error "balance_gates: the tile's slow view is not among SLOW_LIB_FILES"
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mxu_tile"} {
+    lappend tiles $inst
+  }
+}
+
+# =============================================================================
 # Two passes: a first estimate of the chain, then a correction
 # =============================================================================
 
@@ -132,9 +165,14 @@ foreach pass {1 2} {
     dict set targets $clock [median $arrivals]
   }
 
+  foreach tile $tiles {
+    lappend state [list $tile [expr {[clock_arrival $tile clk] + $tile_depth}] 1]
+  }
+
   foreach entry $state {
     lassign $entry gate arrival count
-    set clock [clock_port [[$gate findITerm CLK] getNet]]
+    set clock_name [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "clk"}]
+    set clock [clock_port [[$gate findITerm $clock_name] getNet]]
     set deficit [expr {[dict get $targets $clock] - $arrival}]
     if {$deficit <= $gate_tolerance} {
       continue
@@ -142,7 +180,7 @@ foreach pass {1 2} {
 
     # About 25 ps a buffer on a short wire at the slow corner
     set links [expr {max(1, int(round($deficit / 25.0)))}]
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [$gate findITerm $clock_name]
     set feed      [$clock_pin getNet]
     $clock_pin disconnect
     set location  [$gate getLocation]
@@ -163,4 +201,4 @@ foreach pass {1 2} {
             $pass [$gate getName] $count $deficit $links]
   }
 }
-puts "balance_gates: $inserted buffers ahead of clock gates"
+puts "balance_gates: $inserted buffers ahead of clock gates and tiles"

@@ -91,6 +91,12 @@ export SCAN_STITCH_TCL    = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 # =============================================================================
 
 export PRE_CTS_TCL        = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# The port rank packs 800 flops beside the clock pin. With the stock clusters
+# its leaf buffers drove so much that they came 40 ps after the others
+# (107 ps against 66 at the fast corner), so leaves are kept small.
+export CTS_CLUSTER_SIZE     = 16
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE       = $(SDC_FILE)

@@ -7,7 +7,7 @@ set db    [ord::get_db]
 
 set edge_margin   3.0
 set channel_limit 8.0
-set sram_band     5.9
+set sram_band     15.0
 
 # Tile origins step by 0.432 um, which is a whole number of sites (0.054 um)
 # and of M5 tracks (0.048 um), so every copy keeps its pins on track. Rows

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 set sram_halo       2.0
-set pin_channel    12.0
+set pin_channel    30.0
 set output_channel 10.0
 
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
