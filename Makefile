@@ -42,5 +42,29 @@ early-top: flow-tile
 
 test: test-model bench-tile bench-top early-tile early-top
 
+# -----------------------------------------------------------------------------
+# Whole sign-off: both levels to GDS, the command, then the project's checks
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-build signoff-checks signoff-tile signoff-top
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -k signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-place tile-check tile-cts tile-grt tile-route tile-final tile-views
+	$(MAKE) --no-print-directory top-place top-check top-cts top-grt top-route top-final top-views
+
+signoff-checks: signoff-tile signoff-top scan-shift-tile scan-shift-top four-state flat-timing \
+                clock-report-tile clock-report-top port-to-tap
+
+# The top's run reads the tile's, so the tile goes first.
+signoff-tile:
+	$(SIGNOFF) run signoff/mxu_tile.toml -j 8
+
+signoff-top: signoff-tile
+	$(SIGNOFF) run signoff/ganymede_mxu.toml -j 8
+
 clean:
 	rm -rf build/*
