@@ -103,8 +103,11 @@ unless a level is given.
        SRAM on M6 alone.
      - serious
      - A two-rank result merge (west and east pair ranks, then the output rank),
-       and the SRAMs moved to the east end.
+       and the SRAMs moved to the east end. The first global routes still
+       overflowed over the bay, because the tiles of columns 6 and 7 face it, so
+       its pin channels and routing bands were widened (runs/007).
      - ``slack`` at the top (merge ranks), global-route overflow over the SRAM bay
+       (runs/006, runs/007)
    * - 11
      - A clock gate ahead of the port rank breaks the port registers' arrival
        window.

@@ -65,12 +65,27 @@ their pins through the 4 um strips above and below the SRAMs::
 The routing strips above and below the SRAMs are therefore widened from 4 to
 13 um, which makes the spine 114 um tall and the die 748.1 x 237.1 um.
 
+Tree 5 (114 um spine). The placement read -81.0 ps (``hrdata`` and the tiles'
+``rst_n``). After the tree, setup stood at -28.5 ps on 77 endpoints and hold at
+-39.0 ps (-183.7 ps total). Global route converged with no overflow after 17
+extra iterations::
+
+    Total         14208575       2342766           16.49%             0 /  0 /  0
+
+With global-route parasitics, the repair that follows found 1,073 endpoints
+short, the worst -464.2 ps at tile 15's inputs. Rank A had been placed at the
+west end beside the port rank, about 700 um from column 7, and the routes to
+columns 6 and 7 detour round the bay. Rank A's registers are now moved to a
+30 um band at the middle of the array after global placement, as the plan
+draws it (flow/ganymede_mxu/post_global_place.tcl).
+
 3 Decisions
 -----------
 
 - The pin channels of the SRAM bay are widened from 12 to 30 um, and the
   routing strips above and below the SRAMs from 4 to 13 um.
 - The top's leaf clusters are limited to 16 registers within 30 um.
+- Rank A is moved to the middle of the array after global placement.
 - Clock gates and tiles are balanced after the tree by project script.
 - The register tree itself is not balanced well enough: the port rank, next to
   the clock pin, ends up among the latest registers. The top's tree, about
@@ -88,6 +103,7 @@ Tree        Setup (ps)   Hold (ps)       Hold buffers      Global route
 2           -123.0       +10.0 (margin)  16,325            overflow over the SRAM bay
 3           -36.4        -70.4           4 (stopped)       not run
 4           -86.2        -85.0           1,690             overflow over the SRAM bay
+5           -28.5        -39.0           2                 no overflow, -464.2 ps after
 ==========  ===========  ==============  ================  =========================
 
 Figures are the flow's repair log at the end of each step (slow setup, fast

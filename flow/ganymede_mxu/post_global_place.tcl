@@ -59,4 +59,45 @@ if {$moved != 257} {
   error "post_global_place: expected 257 output rank flip-flops, moved $moved"
 }
 
+# =============================================================================
+# Rank A in the middle of the spine
+# =============================================================================
+
+# Rank A drives all 16 tiles, and the global placer left it at the west end
+# beside the port rank, 700 um from column 7 (-464 ps to tile 15 at global
+# route). Its registers are spread over a band at the middle of the tile array,
+# so that its longest wire is half the array.
+source [file join [file dirname [info script]] geometry.tcl]
+
+set middle     [ord::microns_to_dbu [expr {[column_x 0] + $array_width / 2.0}]]
+set band       [ord::microns_to_dbu 30.0]
+set rank_low   [ord::microns_to_dbu [expr {$spine_bottom + 1.0}]]
+set rank_high  [ord::microns_to_dbu [expr {$spine_top - 2.0}]]
+set rank_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sequencer\.tile_} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend rank_cells $inst
+  }
+}
+if {[llength $rank_cells] == 0} {
+  error "post_global_place: no rank A registers found"
+}
+
+# Even spread over the band, 20 columns wide, in the order of the registers'
+# present height
+set sorted  [lsort -integer -index 1 [lmap inst $rank_cells {list $inst [lindex [$inst getLocation] 1]}]]
+set columns 20
+set rows    [expr {([llength $sorted] + $columns - 1) / $columns}]
+set pitch_x [expr {$band / $columns}]
+set pitch_y [expr {($rank_high - $rank_low) / $rows}]
+set index   0
+foreach item $sorted {
+  set inst [lindex $item 0]
+  set x [expr {$middle - $band / 2 + ($index % $columns) * $pitch_x}]
+  set y [expr {$rank_low + ($index / $columns) * $pitch_y}]
+  $inst setLocation $x $y
+  incr index
+}
+puts "post_global_place: [llength $rank_cells] rank A flip-flops moved to the middle of the array"
+
 source $::env(SCAN_STITCH_TCL)

@@ -16,9 +16,12 @@ plan review in doc/design_review.rst.
 ## Status
 
 The design is **not signed off**. The tile `mxu_tile` is signed off: its
-whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top is
-placed within the placed-timing bound and is being taken through its clock
-tree and routing. No whole run of the top has been made yet.
+whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top was
+placed within the placed-timing bound (runs/006) and taken through five clock
+trees and global routes (runs/007). The last global route had no overflow but
+left setup 464 ps short at the far tiles, because rank A had been placed at the
+west end. Rank A is now moved to the middle of the array. The top has not been
+routed in detail, and no whole run of the top has been made.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -36,7 +39,9 @@ commit of each figure.
 | Tile utilization, placed | 54% | 54.05% | runs/005 | 58b1611 |
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
-| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps | runs/006 | 8f2584c |
+| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -81.0 ps (114 um spine) | runs/006, runs/007 | 8f2584c, 696998b |
+| Top global-route overflow | 0 | 0 (114 um spine) | runs/007 | 696998b |
+| Top setup after global route | at least 0 | -464.2 ps (rank A at the west end) | runs/007 | 696998b |
 | SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 8f2584c |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
 | Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | 8f2584c |
@@ -49,12 +54,14 @@ commit of each figure.
 
 Known weaknesses:
 - The top's tree builder hangs clock gates at the macro sinks' level, so gated
-  branches come out early. A project script adds buffers ahead of early gates
-  after the tree (doc/specification.rst, section 7).
-- The sequencer with rank A was placed at the west end and not in the middle of
-  the spine, and the control block near the checker and not under its pins
-  (runs/006). Both meet the placed bound, with the broadcast to column 7 and
-  `hrdata` as the shortest paths.
+  branches and the tiles' pins come out early. A project script adds buffers
+  ahead of early gates and tiles after the tree (doc/specification.rst,
+  section 7).
+- The top's tree is about 800 ps deep at the slow corner, so the 5% derates
+  cost about 80 ps of hold at every port and SRAM input (runs/007).
+- The global placer put rank A at the west end and the control block near the
+  checker, not under its pins (runs/006). Rank A is now moved to the middle
+  after global placement; the control block is not.
 - Flat timing counts `at_mean_arrival` over all registers, the tiles' inner
   ones included, so its port slacks are taken from a different mean arrival
   than the top's own run.
@@ -76,8 +83,10 @@ project's scripts (scan shift, four-state, flat timing, clock report,
 port-to-tap, floorplan and chain checks, bump feed points), each with a failing
 case in tests/.
 
-Open: the top's clock tree, routing, GDS and views, its whole `signoff run`,
-flat timing on the routed netlists, `make signoff`, and the RTL freeze.
+Open: the top's detailed routing, GDS and views, its whole `signoff run`,
+flat timing on the routed netlists, a whole `make signoff`, and the RTL freeze.
+The top's clock tree (about 800 ps deep) and the hold it costs at the ports are
+the main closure work left (runs/007).
 
 ## Tools
 
