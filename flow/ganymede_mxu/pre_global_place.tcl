@@ -1,0 +1,106 @@
+# =============================================================================
+# pre_global_place.tcl  Output rank and rank A held before global placement
+# =============================================================================
+
+# Two register groups are held in place while the global placer places the
+# rest around them, so that their buffers and inverters are placed for where
+# they stand. The post-placement hook frees them for the detailed placer.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set edge_margin [ord::microns_to_dbu 1.0]
+
+# Port that a net reaches through buffers and inverters alone, searched
+# breadth first, and the cells on the way to it
+proc driven_port {net} {
+  set front [list [list $net {}]]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net cells
+      if {[llength [$net getBTerms]] > 0} {
+        return [list [lindex [$net getBTerms] 0] $cells]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [list [[$inst findITerm Y] getNet] [concat $cells [list $inst]]]
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+
+global held_registers
+set held_registers {}
+
+# The output rank has 441 ps from its clock to the pins (472 ps of the period
+# are outside), so each of its flip-flops stands beside its own pin at the
+# east edge. The global placer would leave them between the pair ranks.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_result_merge\.res_(data|valid)} [$inst getName]]
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set found [driven_port [[$inst findITerm QN] getNet]]
+  if {$found eq ""} {
+    error "pre_global_place: no port found behind [$inst getName]"
+  }
+  set pin_box [[lindex $found 0] getBBox]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set x [expr {[$core xMax] - $edge_margin - [[$inst getMaster] getWidth]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held_registers $inst
+  incr moved
+}
+puts "pre_global_place: $moved output rank flip-flops held beside their pins"
+if {$moved != 257} {
+  error "pre_global_place: expected 257 output rank flip-flops, moved $moved"
+}
+
+# =============================================================================
+# Rank A in the middle of the spine
+# =============================================================================
+
+# Rank A drives all 16 tiles, and the global placer left it at the west end
+# beside the port rank, 700 um from column 7 (-464 ps to tile 15 at global
+# route). Its registers are held in a band at the middle of the tile array, so
+# that its longest wire is half the array.
+source [file join [file dirname [info script]] geometry.tcl]
+
+set middle     [ord::microns_to_dbu [expr {[column_x 0] + $array_width / 2.0}]]
+set band       [ord::microns_to_dbu 30.0]
+set rank_low   [ord::microns_to_dbu [expr {$spine_bottom + 1.0}]]
+set rank_high  [ord::microns_to_dbu [expr {$spine_top - 2.0}]]
+set rank_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sequencer\.tile_} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend rank_cells $inst
+  }
+}
+if {[llength $rank_cells] == 0} {
+  error "pre_global_place: no rank A registers found"
+}
+
+# Even spread over the band, 20 columns wide, in the order of the registers'
+# present height
+set sorted  [lsort -integer -index 1 [lmap inst $rank_cells {list $inst [lindex [$inst getLocation] 1]}]]
+set columns 20
+set rows    [expr {([llength $sorted] + $columns - 1) / $columns}]
+set pitch_x [expr {$band / $columns}]
+set pitch_y [expr {($rank_high - $rank_low) / $rows}]
+set index   0
+foreach item $sorted {
+  set inst [lindex $item 0]
+  set x [expr {$middle - $band / 2 + ($index % $columns) * $pitch_x}]
+  set y [expr {$rank_low + ($index / $columns) * $pitch_y}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held_registers $inst
+  incr index
+}
+puts "pre_global_place: [llength $rank_cells] rank A flip-flops held in the middle of the array"
+
