@@ -79,6 +79,18 @@ columns 6 and 7 detour round the bay. Rank A's registers are now moved to a
 30 um band at the middle of the array after global placement, as the plan
 draws it (flow/ganymede_mxu/post_global_place.tcl).
 
+Tree 6 (commit 3761af0). Moving rank A after global placement left its
+inverters and the placer's buffers at the west end (-341.3 ps), so rank A and
+the output rank are now held in place before global placement and freed after
+it. The placement read -68.8 ps with ideal clocks, which count the tiles' inner
+tree (171 ps) against every path into a tile. After the tree, setup stood at
+-17.5 ps on 8 endpoints, and hold met its 10 ps margin with 3,866 buffers.
+Global route converged after 3 extra iterations with no overflow, and the
+repair that follows it ended at -57.5 ps on 237 endpoints, the worst at a
+weight port into the port rank::
+
+    final | 628 | 1335 | 160 | 1 | 24 | -0.0% | -57.526 | -19527.8 | -3662.9 | 237 | u_sequencer.port_wgt\[318\]$_DFF_P_/D
+
 3 Decisions
 -----------
 
@@ -104,6 +116,7 @@ Tree        Setup (ps)   Hold (ps)       Hold buffers      Global route
 3           -36.4        -70.4           4 (stopped)       not run
 4           -86.2        -85.0           1,690             overflow over the SRAM bay
 5           -28.5        -39.0           2                 no overflow, -464.2 ps after
+6           -17.5        +10.0 (margin)  3,866             no overflow, -57.5 ps after
 ==========  ===========  ==============  ================  =========================
 
 Figures are the flow's repair log at the end of each step (slow setup, fast
