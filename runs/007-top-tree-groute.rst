@@ -91,13 +91,33 @@ weight port into the port rank::
 
     final | 628 | 1335 | 160 | 1 | 24 | -0.0% | -57.526 | -19527.8 | -3662.9 | 237 | u_sequencer.port_wgt\[318\]$_DFF_P_/D
 
+The hold repair at global route then added 1,859 buffers, and setup fell to
+-254.0 ps, all of it at the port rank (a slow-corner session on 5_1_grt.odb
+with global-route parasitics)::
+
+    VIOL   -254.0   115 u_sequencer.port_feat[*]$_DFF_P_/D
+    VIOL    -57.5   175 u_sequencer.port_wgt[*]$_DFF_P_/D
+    VIOL    -24.0     2 u_tile[*].u_tile/in_feat[*]
+
+The feature path showed the causes: the tree is about 1 ns deep at the slow
+corner, 285 ps of it in four buffers between the clock pin and the tree's root;
+the placer left the port rank up to 280 ps of wire from its pins; and the port
+rank was clocked 156 ps before the register that the input delay counts from,
+which the hold buffers then had to make up at the fast corner. Detailed routing
+was therefore not started. The port rank is now held beside its pins through
+global placement as well.
+
 3 Decisions
 -----------
 
 - The pin channels of the SRAM bay are widened from 12 to 30 um, and the
   routing strips above and below the SRAMs from 4 to 13 um.
 - The top's leaf clusters are limited to 16 registers within 30 um.
-- Rank A is moved to the middle of the array after global placement.
+- Rank A is held in the middle of the array, and the port and output ranks
+  beside their pins, through global placement.
+- Port registers must be clocked within 30 ps of the mean arrival, which the
+  tree builder does not do; balancing them is the next step after the
+  shallower tree.
 - Clock gates and tiles are balanced after the tree by project script.
 - The register tree itself is not balanced well enough: the port rank, next to
   the clock pin, ends up among the latest registers. The top's tree, about
@@ -116,7 +136,7 @@ Tree        Setup (ps)   Hold (ps)       Hold buffers      Global route
 3           -36.4        -70.4           4 (stopped)       not run
 4           -86.2        -85.0           1,690             overflow over the SRAM bay
 5           -28.5        -39.0           2                 no overflow, -464.2 ps after
-6           -17.5        +10.0 (margin)  3,866             no overflow, -57.5 ps after
+6           -17.5        +10.0 (margin)  3,866 + 1,859     no overflow, -254.0 ps after
 ==========  ===========  ==============  ================  =========================
 
 Figures are the flow's repair log at the end of each step (slow setup, fast

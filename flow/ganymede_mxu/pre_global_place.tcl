@@ -1,8 +1,8 @@
 # =============================================================================
-# pre_global_place.tcl  Output rank and rank A held before global placement
+# pre_global_place.tcl  Port, output and A ranks held before placement
 # =============================================================================
 
-# Two register groups are held in place while the global placer places the
+# Three register groups are held in place while the global placer places the
 # rest around them, so that their buffers and inverters are placed for where
 # they stand. The post-placement hook frees them for the detailed placer.
 set block [ord::get_db_block]
@@ -59,6 +59,56 @@ foreach inst [$block getInsts] {
 puts "pre_global_place: $moved output rank flip-flops held beside their pins"
 if {$moved != 257} {
   error "pre_global_place: expected 257 output rank flip-flops, moved $moved"
+}
+
+# =============================================================================
+# Port rank at its pins
+# =============================================================================
+
+# The port rank takes the features 377 ps after the mean clock arrival, and the
+# global placer left it up to 280 ps of wire from its pins. Each of its
+# registers stands beside the pin that feeds it, four columns deep.
+proc feeding_port {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set held_ports 0
+set column_pitch [ord::microns_to_dbu 1.5]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_sequencer\.port_(feat|wgt)} [$inst getName]]
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [feeding_port [[$inst findITerm D] getNet]]
+  if {$port eq ""} {
+    continue
+  }
+  set pin_box [$port getBBox]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set x [expr {[$core xMin] + $edge_margin + ($held_ports % 4) * $column_pitch}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held_registers $inst
+  incr held_ports
+}
+puts "pre_global_place: $held_ports port rank flip-flops held beside their pins"
+if {$held_ports < 768} {
+  error "pre_global_place: only $held_ports port rank flip-flops found beside a pin"
 }
 
 # =============================================================================

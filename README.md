@@ -21,8 +21,9 @@ placed within the placed-timing bound on its first floorplan (runs/006), and
 taken through six clock trees and global routes (runs/007), which widened the
 SRAM bay and held rank A in the middle of the array. The last of them (commit
 3761af0) placed at -68.8 ps with ideal clocks, reached -17.5 ps of setup and
-met hold after the tree, and routed globally with no overflow, leaving -57.5 ps
-of setup at global route. The top has not been routed in detail, and no whole
+met hold after the tree, and routed globally with no overflow. The hold repair
+at global route then left -254.0 ps of setup at the port rank, whose clock is
+156 ps off the mean arrival, so detailed routing was not started. The top has not been routed in detail, and no whole
 run of the top has been made.
 
 The table gives the targets against what has been measured, with the run and
@@ -44,7 +45,7 @@ commit of each figure.
 | Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -68.8 ps (114 um spine, rank A held) | runs/006, runs/007 | 8f2584c, 3761af0 |
 | Top setup and hold after the tree | at least 0 | -17.5 ps, hold met (3,866 buffers) | runs/007 | 3761af0 |
 | Top global-route overflow | 0 | 0 | runs/007 | 3761af0 |
-| Top setup after global route | at least 0 | -57.5 ps (237 endpoints) | runs/007 | 3761af0 |
+| Top setup after global route | at least 0 | -57.5 ps after setup repair, -254.0 ps after hold repair (port rank) | runs/007 | 3761af0 |
 | SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 8f2584c |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
 | Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | 8f2584c |
