@@ -107,6 +107,23 @@ which the hold buffers then had to make up at the fast corner. Detailed routing
 was therefore not started. The port rank is now held beside its pins through
 global placement as well.
 
+Tree 7 (commit dcbe50a, the port rank held beside its pins as well). The
+placement read -47.9 ps with ideal clocks. After the tree, setup stood at
+-27.0 ps on 2 endpoints, and hold met its margin with 12,869 buffers. Global
+route had no overflow, and after its repairs setup stood at -140.5 ps on 21
+endpoints (-832 ps total) with hold met. The port rank is no longer among the
+misses::
+
+    VIOL   -131.2    11 u_result_merge.g_pair[*].data_q[*]$_DFF_P_/D
+    VIOL    -67.3     1 u_sequencer.rank_gate.icg/ENA
+    VIOL    -38.3     5 u_checker.spare_lane.product[*][*]$_DFF_P_/D
+    VIOL    -36.8     3 hrdata[*]
+    VIOL    -31.8     1 u_tile[*].u_tile/in_last
+
+The pair ranks now lose the time that the tiles' delayed clock pins give the
+paths into the tiles, and rank A's clock gate takes its enable from the port
+rank at the west end. Detailed routing was not started at this stop.
+
 3 Decisions
 -----------
 
@@ -137,6 +154,7 @@ Tree        Setup (ps)   Hold (ps)       Hold buffers      Global route
 4           -86.2        -85.0           1,690             overflow over the SRAM bay
 5           -28.5        -39.0           2                 no overflow, -464.2 ps after
 6           -17.5        +10.0 (margin)  3,866 + 1,859     no overflow, -254.0 ps after
+7           -27.0        +10.0 (margin)  12,869 + 434      no overflow, -140.5 ps after
 ==========  ===========  ==============  ================  =========================
 
 Figures are the flow's repair log at the end of each step (slow setup, fast

@@ -7,3 +7,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 006-top-placed,2026-12-22,top,place,-42.3,-443.5,,,,,32963,10a3204,placement 6 of the run; func slow ideal clocks; SI at shift bound; earlier placements -771.2 / -443.5 / -390.0
 007-top-tree-groute,2026-12-22,top,grt,-86.2,,-85.0,overflow,,,,07e641f,four trees; gate and tile balance; small leaf clusters cut hold buffers from 16325 to 1690; bay overflow x 600-700 um
 007b-top-tree-groute,2026-12-22,top,grt,-57.5,,,0,,,,3761af0,tree 6: rank A held mid-array; placed -68.8 ideal; after tree -17.5 / hold met (3866 buffers); grt no overflow
+007c-top-tree-groute,2026-12-23,top,grt,-140.5,-832,10.0,0,,,47998,dcbe50a,tree 7: port rank held at its pins; placed -47.9 ideal; after tree -27.0 hold met (12869 buffers); misses at pair ranks

@@ -18,13 +18,12 @@ plan review in doc/design_review.rst.
 The design is **not signed off**. The tile `mxu_tile` is signed off: its
 whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top was
 placed within the placed-timing bound on its first floorplan (runs/006), and
-taken through six clock trees and global routes (runs/007), which widened the
-SRAM bay and held rank A in the middle of the array. The last of them (commit
-3761af0) placed at -68.8 ps with ideal clocks, reached -17.5 ps of setup and
-met hold after the tree, and routed globally with no overflow. The hold repair
-at global route then left -254.0 ps of setup at the port rank, whose clock is
-156 ps off the mean arrival, so detailed routing was not started. The top has not been routed in detail, and no whole
-run of the top has been made.
+taken through seven clock trees and global routes (runs/007), which widened
+the SRAM bay and held rank A in the middle of the array and the port and
+output ranks beside their pins. The last (commit dcbe50a) placed at -47.9 ps
+with ideal clocks, met hold after the tree, and routed globally with no
+overflow, with -140.5 ps of setup left on 21 endpoints. The top has not been
+routed in detail, and no whole run of the top has been made.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -42,10 +41,10 @@ commit of each figure.
 | Tile utilization, placed | 54% | 54.05% | runs/005 | 58b1611 |
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
-| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -68.8 ps (114 um spine, rank A held) | runs/006, runs/007 | 8f2584c, 3761af0 |
-| Top setup and hold after the tree | at least 0 | -17.5 ps, hold met (3,866 buffers) | runs/007 | 3761af0 |
-| Top global-route overflow | 0 | 0 | runs/007 | 3761af0 |
-| Top setup after global route | at least 0 | -57.5 ps after setup repair, -254.0 ps after hold repair (port rank) | runs/007 | 3761af0 |
+| Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -47.9 ps (114 um spine, ranks held) | runs/006, runs/007 | 8f2584c, dcbe50a |
+| Top setup and hold after the tree | at least 0 | -27.0 ps, hold met (12,869 buffers) | runs/007 | dcbe50a |
+| Top global-route overflow | 0 | 0 | runs/007 | dcbe50a |
+| Top setup after global route | at least 0 | -140.5 ps on 21 endpoints (pair ranks), hold met | runs/007 | dcbe50a |
 | SLVT share per level | at most 25% | tile 0%, top 0% | runs/005, runs/006 | 8f2584c |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
 | Port to tap latency | at most 5 cycles | 4 edges for every tile and port | `make port-to-tap`, synthesized top, routed tile | 8f2584c |
