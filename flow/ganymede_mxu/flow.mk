@@ -2,7 +2,7 @@
 # flow.mk  ORFS targets of the ganymede_mxu top level
 # =============================================================================
 
-TOP_NUM_CORES      ?= 4
+TOP_NUM_CORES      ?= 6
 TOP_WORK_HOME      ?= $(CURDIR)/build/ganymede_mxu
 TOP_TILE_ABSTRACT  ?= $(CURDIR)/build/views/mxu_tile
 
