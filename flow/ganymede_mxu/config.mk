@@ -66,6 +66,7 @@ export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/spine_blockages.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL       = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # Scan flip-flops replace the plain ones before the grid is built
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan/scan_replace.tcl

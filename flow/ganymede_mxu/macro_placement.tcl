@@ -94,6 +94,18 @@ place_macro -macro_name [[lindex $wide 0] getName] -location [list $x $wide_y] -
 place_macro -macro_name [[lindex $wide 1] getName] -location [list [expr {$x + $wide_width}] $wide_y] -orientation MY
 
 set x [on_sites [expr {$x - $pin_channel - $narrow_width}]]
+
+# The 256x32 SRAMs are 8.36 um wide, under the 10.8 um pitch of each supply's
+# M9 stripes (power_grid.tcl: VSS from x = 4.224 um, VDD 5.4 um after it, each
+# 1.6 um wide), and the macro grid joins their M6 straps to M9 only where a
+# stripe crosses them. At x = 599.824 um no VSS stripe did, and the final
+# report's grid check failed on their VSS (PSM-0069). The pair moves west, by
+# at most one half pitch, until a whole stripe of each supply lies over it;
+# power_grid.tcl checks every SRAM once the grid is built.
+set m9_first_stripe 4.224
+set m9_half_pitch   5.4
+set stripe_edge [expr {$m9_first_stripe + $m9_half_pitch * floor(($x - $m9_first_stripe) / $m9_half_pitch)}]
+set x [on_sites [expr {$stripe_edge - 0.5}]]
 place_macro -macro_name [[lindex $narrow 0] getName] -location [list $x [expr {$narrow_y + $narrow_height}]] -orientation MY
 place_macro -macro_name [[lindex $narrow 1] getName] -location [list $x $narrow_y] -orientation MY
 

@@ -50,3 +50,4 @@ add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -of
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M9} -cut_pitch 0.114
+
