@@ -46,6 +46,9 @@ SRAM_LEFS                 = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(n
 SRAM_LIBS                 = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 export ADDITIONAL_LEFS    = $(TILE_ABSTRACT_DIR)/mxu_tile.lef $(SRAM_LEFS)
+# The tile's layout goes into the top's GDS; the SRAMs have none (the
+# platform's GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS     = $(TILE_ABSTRACT_DIR)/mxu_tile.gds
 export ADDITIONAL_LIBS    = $(TILE_ABSTRACT_DIR)/mxu_tile_slow.lib $(SRAM_LIBS)
 
 export CORNERS            = slow fast
