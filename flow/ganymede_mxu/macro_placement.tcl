@@ -107,7 +107,11 @@ set m9_half_pitch   5.4
 set stripe_edge [expr {$m9_first_stripe + $m9_half_pitch * floor(($x - $m9_first_stripe) / $m9_half_pitch)}]
 set x [on_sites [expr {$stripe_edge - 0.5}]]
 place_macro -macro_name [[lindex $narrow 0] getName] -location [list $x [expr {$narrow_y + $narrow_height}]] -orientation MY
-place_macro -macro_name [[lindex $narrow 1] getName] -location [list $x $narrow_y] -orientation MY
+# The lower one stands 0.96 um (20 M4 tracks) below the upper: abutted, the
+# upper one's lowest read pin came within M4 spacing of the lower one's
+# obstruction, the one violation that the first detailed route left.
+set narrow_gap 0.96
+place_macro -macro_name [[lindex $narrow 1] getName] -location [list $x [expr {$narrow_y - $narrow_gap}]] -orientation MY
 
 foreach inst [concat $tiles $wide $narrow] {
   $inst setPlacementStatus FIRM
