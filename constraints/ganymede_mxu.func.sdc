@@ -121,3 +121,18 @@ set_output_delay {*}$fabric -min    0  [get_ports scan_out[8]]
 # fit under the 943.4 ps bound at its clk endpoints.
 set_input_delay {*}$core -max 471.7 [get_ports scan_en]
 set_input_delay {*}$core -min   0   [get_ports scan_en]
+
+# Functional operation is the mode with the scan enable low: every flop takes
+# its D input and every clock gate follows its enable. The enable reaches
+# 30,610 flops across the die and never switches in this mode, so it is held
+# here rather than timed at the core period (the first whole sign-off run
+# read -1.96 ns on it). Shift times it at the tester's period with the enable
+# high. The flow's own SDC frees it again, so that its hold is repaired.
+set_case_analysis 0 [get_ports scan_en]
+
+# With the enable low no flop takes its scan input, so the scan inputs are
+# held as well: the chains are stitched by location, and a chain's first flop
+# can stand across the die from its pin (-205 ps at the core period from
+# scan_in[7] in the first whole run). Shift times these ports with the enable
+# high at the tester's period.
+set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -5,8 +5,11 @@
 source $::env(TOP_CONSTRAINTS_DIR)/ganymede_mxu.func.sdc
 
 # Scan enable
-# The enable is static in functional operation, and sign-off holds it at 0 in
-# that mode and times it at the 10 ns shift period in the other. Its bound here
-# is the shift period, so the enable's tree spreads over the whole die without
-# steering the functional repair, and its hold checks stay in.
+# The enable is static in functional operation. Sign-off's functional SDC
+# holds it and the scan inputs at 0, and its shift SDC times them at the 10 ns
+# tester period. Here they are freed, and the enable is bound by that period,
+# so that its tree spreads over the whole die without steering the functional
+# repair, and the hold checks of both stay in.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
 set_max_delay 9434 -from [get_ports scan_en]
