@@ -61,7 +61,8 @@ Ports                                   Clock   Mode   Budget
 AHB inputs and ``hresetn``              hclk    func   input delay 1.25 ns
 ``hrdata``, ``hreadyout``, ``hresp``    hclk    func   output delay 1.25 ns
 ``fault``                               hclk    func   output delay 1.38 ns
-``scan_en``, ``scan_in``, ``scan_out``  both    func   50% of the period
+``scan_out``                            both    func   50% of the period
+``scan_en``, ``scan_in``                both    func   held at 0, not timed
 all ports                               both    shift  3 ns
 ======================================  ======  =====  ==========================
 
@@ -74,8 +75,9 @@ loop's last beat (ganymede-mxu Interface, section 5).
 ------
 
 The block has full scan with nine chains. ``scan_en`` at 1 selects shift mode, in
-which the tester runs both clocks at 100 MHz. In functional mode ``scan_en`` must
-be held at 0. The chains are listed below.
+which the tester runs both clocks at 100 MHz. In functional mode ``scan_en`` and
+``scan_in`` must be held at 0; the functional constraints hold them there and do
+not time them at the core period. The chains are listed below.
 
 ======  ======  ===================  =================================================
 Chain   Clock   Pins                 Contents

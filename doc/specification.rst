@@ -367,6 +367,12 @@ func   0            ``clk`` 1.06 GHz, ``hclk`` 400 MHz  operation
 shift  1            both 100 MHz from the tester        loading and unloading the chains
 =====  ===========  ==================================  ===============================
 
+In func, the scan enable and the scan inputs are held at 0 by case analysis,
+since neither switches in operation, and the chip keeps them low outside test
+(ganymede-mxu Integration Notes, section 4). Shift times them at the tester's
+period with the enable high. The flow's own SDC leaves both free, so that their
+hold is repaired.
+
 6.3 Resets
 ~~~~~~~~~~
 
@@ -613,6 +619,12 @@ used only for via landings. The SRAMs' M4 supply pins are lifted by M5 straps. T
 M9 straps of each net must lie at most 11 um apart, so that each bump pad of
 section 10.3 covers at least two straps of its net.
 
+Each SRAM must lie under at least one whole M9 strap of each net, because the
+SRAM grid joins its straps to M9 only there. The 256x32 SRAMs (8.36 um wide) are
+narrower than the 10.8 um pitch of one net's straps, so their column is placed
+on a strap edge, and the floorplan stops if any SRAM lacks a strap of either
+net (flow/ganymede_mxu/post_pdn.tcl).
+
 10.2 IR budget
 ~~~~~~~~~~~~~~
 
@@ -844,3 +856,12 @@ four-state simulation (Icarus) in which no control output (``res_valid``,
 the hierarchy, the SLVT share of at most 25% of cells at each level, and the
 floorplan and settings check (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
+
+12.6 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 8f2584c, its last change. The first whole runs of
+both levels (the README's run table, run 009) call for no RTL change: their misses
+are in the layout, the grid and the constraints. A later RTL change cites the
+report line, the review finding or the failing test that calls for it.
+

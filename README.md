@@ -18,12 +18,13 @@ plan review in doc/design_review.rst.
 The design is **not signed off**. The tile `mxu_tile` is signed off: its
 whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top was
 placed within the placed-timing bound on its first floorplan (runs/006), and
-taken through seven clock trees and global routes (runs/007), which widened
-the SRAM bay and held rank A in the middle of the array and the port and
-output ranks beside their pins. The last (commit dcbe50a) placed at -47.9 ps
-with ideal clocks, met hold after the tree, and routed globally with no
-overflow, with -140.5 ps of setup left on 21 endpoints. The top has not been
-routed in detail, and no whole run of the top has been made.
+taken through seven clock trees and global routes (runs/007). The seventh was
+routed in detail as a trial and run through `signoff run` whole (runs/008):
+SIGNOFF FAIL, with every miss traced to its cause there. Its fixes (the weight
+SRAMs under both supplies' M9 stripes, a gap between the stacked weight SRAMs,
+the tile's layout in the top's GDS, scan_en and scan_in held at 0 in func)
+are committed. A whole `make signoff` from a clean checkout of commit 3c2b4a1
+is running (run 009); its figures replace the trial's here when it ends.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -52,8 +53,12 @@ commit of each figure.
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
 | Scan shift, tile and top | every chain | tile 2 chains (routed tile), top 9 chains, 30,610 flops (placed top) | `make scan-shift-tile`, `scan-shift-top` | 8f2584c |
-| Top static IR drop | 2.5% | not yet measured | | |
-| Top DRC, LVS, routed timing, power | sign-off | not yet run | | |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`), routed trial | SIGNOFF PASS | SIGNOFF FAIL: equiv, rtl, macros, grid, routing, ir, drc, lvs, slack, clocks, electrical | runs/008 | dcbe50a (layout) |
+| Top setup slack, routed trial, func SS | at least 0 | -31.5 ps on 13 endpoints (scan_en, scan_in held at 0) | runs/008 | d5f48fe (SDC) |
+| Top hold slack, routed trial, FF | at least 0 | -36.1 ps on 103 endpoints (chain hops into the pair ranks) | runs/008 | dcbe50a |
+| Top static IR drop, routed trial | 2.5% | 5.26% (VDD, at a weight SRAM cut off from VSS) | runs/008 | dcbe50a |
+| Top power, workload, routed trial | | 223.8 mW | runs/008 | dcbe50a |
+| Top detailed-route violations, routed trial | 0 | 1 (M4 spacing at the stacked weight SRAMs) | runs/008 | dcbe50a |
 
 Known weaknesses:
 - The top's tree builder hangs clock gates at the macro sinks' level, so gated
@@ -62,9 +67,21 @@ Known weaknesses:
   section 7).
 - The top's tree is about 800 ps deep at the slow corner, so the 5% derates
   cost about 80 ps of hold at every port and SRAM input (runs/007).
-- The global placer put rank A at the west end and the control block near the
-  checker, not under its pins (runs/006). Rank A is now moved to the middle
-  after global placement; the control block is not.
+- The top's grid stacks vias from M5 straight to M8, whose 1.6 um landings
+  break the 640 nm width limit of M6 and M7 (938 and 287 places in the trial,
+  runs/008). The grid needs M7 straps of its own; that changes the floorplan.
+- The routed trial's IR drop (5.26%) peaks at a weight SRAM; whether the drop
+  stays over 2.5% once the SRAM reaches VSS is read from run 009.
+- `equiv` and `rtl` count the tiles' `scan_in` pins, which the stitching joins
+  to the chains, as changed macro inputs, because [[inserted]] `ports` takes
+  only top-level ports; `rtl` then leaves the spare lane's sums undecided
+  (signoff/pending, a tool row).
+- The global route's estimates are pessimistic against the routed extraction
+  by over 100 ps on long spine paths (the pair ranks, runs/008), so global
+  route is no judge of the last 100 ps at the top.
+- The repair stage on the routed database (flow/ganymede_mxu/eco.tcl) repairs
+  against extracted parasitics, but its detailed route did not converge on
+  the trial (runs/008) and it is not in the flow's chain.
 - Flat timing counts `at_mean_arrival` over all registers, the tiles' inner
   ones included, so its port slacks are taken from a different mean arrival
   than the top's own run.
@@ -79,17 +96,17 @@ Known weaknesses:
 ## Closed and open
 
 Closed: specification and review table, reference model with its tests, RTL of
-both levels, tile and top benches (all runs pass on RTL), constraints of both
-levels and modes, scan insertion and stitching at both levels, the tile to GDS
-with its hand-off views and SIGNOFF PASS, the top placed within the bound, the
-project's scripts (scan shift, four-state, flat timing, clock report,
-port-to-tap, floorplan and chain checks, bump feed points), each with a failing
-case in tests/.
+both levels (frozen at 8f2584c, doc/specification.rst section 12.6), tile and
+top benches (all runs pass on RTL), constraints of both levels and modes, scan
+insertion and stitching at both levels, the tile to GDS with its hand-off views
+and SIGNOFF PASS, the top placed within the bound, the top routed, finished and
+viewed (trial, runs/008), the project's scripts (scan shift, four-state, flat
+timing, clock report, port-to-tap, floorplan and chain checks, grid check over
+the SRAMs, bump feed points), each with a failing case.
 
-Open: the top's detailed routing, GDS and views, its whole `signoff run`,
-flat timing on the routed netlists, a whole `make signoff`, and the RTL freeze.
-The top's clock tree (about 800 ps deep) and the hold it costs at the ports are
-the main closure work left (runs/007).
+Open: the whole `make signoff` of run 009 and its record; the top's misses in
+signoff/pending (timing, slew, clocks, IR, DRC on the grid's via stacks, the
+equivalence tool row); the repair stage on the routed database.
 
 ## Tools
 
@@ -107,7 +124,11 @@ kit and its fakeram views come from the flow's platform folder.
 - `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` and
   `tile-views` take the tile to its hand-off views in build/views/mxu_tile.
 - `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` and
-  `top-views` do the same for the top, from the tile's views.
+  `top-views` do the same for the top, from the tile's views (6 threads,
+  `TOP_NUM_CORES`).
+- `make signoff` builds both levels to GDS and views, then runs `signoff run`
+  on the tile and the top and the project's checks; thread counts are pinned
+  (tile flow 8, top flow 6, sign-off 8 jobs).
 - `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`,
   `clock-report-tile`, `clock-report-top`, `port-to-tap`, `tile-check` and
   `top-check` run the project's own checks.
