@@ -13,7 +13,7 @@ import sys
 import time
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
-FIELDS = ["mode", "corner", "parasitics", "clocks", "cells", "tiles", "unannotated_drivers", "partial_drivers",
+FIELDS = ["mode", "corner", "parasitics", "clocks", "cells", "tiles", "unannotated_drivers", "loadless_drivers", "partial_drivers",
           "unconstrained_endpoints", "setup_wns_ps", "setup_tns_ps", "setup_failing",
           "hold_wns_ps", "hold_tns_ps", "hold_failing", "seconds", "status"]
 

@@ -206,10 +206,36 @@ set failed [catch {
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
       error "annotation report not understood"
     }
+    # A driver whose net has no load (the tree builder's dummy loads, unread
+    # inputs) has nothing to annotate, so only drivers with loads count.
+    set listed [regexp -all -inline -line {^ (\S+)$} $text]
+    set loadless 0
+    foreach {line name} $listed {
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports -quiet $name]
+      }
+      if {$object eq ""} {
+        error "annotation report names $name, which is neither a pin nor a port"
+      }
+      set net [get_nets -quiet -of_objects $object]
+      set loads {}
+      if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      }
+      if {[llength $loads] == 0} {
+        incr loadless
+      }
+    }
+    if {[llength $listed] / 2 != $unannotated} {
+      error "annotation report lists [expr {[llength $listed] / 2}] drivers, its count says $unannotated"
+    }
+    set unannotated [expr {$unannotated - $loadless}]
     record unannotated_drivers $unannotated
+    record loadless_drivers    $loadless
     record partial_drivers     $partial
     if {$unannotated + $partial > $limit} {
-      problem "[expr {$unannotated + $partial}] drivers lack parasitics, limit $limit (annotation.log)"
+      problem "[expr {$unannotated + $partial}] drivers with loads lack parasitics, limit $limit (annotation.log)"
     }
   } elseif {$parasitics ne "none"} {
     error "FLAT_PARASITICS is $parasitics, expected spef or none"

@@ -62,7 +62,7 @@ def test_missing_spef_fails(tmp_path):
 def test_unannotated_net_fails(tmp_path):
     status, output = run_check(tmp_path, **{"tile-spef": CASES / "mini_tile_partial.spef"})
     assert status == 1, output
-    assert "FAIL  func slow: 2 drivers lack parasitics, limit 0 (annotation.log)" in output
+    assert "FAIL  func slow: 2 drivers with loads lack parasitics, limit 0 (annotation.log)" in output
 
 
 def test_unlinked_tile_fails(tmp_path):
