@@ -212,13 +212,14 @@ set failed [catch {
     set loadless 0
     foreach {line name} $listed {
       set object [get_pins -quiet $name]
-      if {$object eq ""} {
-        set object [get_ports -quiet $name]
-      }
-      if {$object eq ""} {
+      if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        # A port's net carries the port's name
+        set net [get_nets -quiet $name]
+      } else {
         error "annotation report names $name, which is neither a pin nor a port"
       }
-      set net [get_nets -quiet -of_objects $object]
       set loads {}
       if {$net ne ""} {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
