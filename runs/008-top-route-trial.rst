@@ -25,6 +25,10 @@ GDS merge                                   stopped: no layout for ``mxu_tile``
 ``signoff run`` (-j 6, trial folder)        SIGNOFF FAIL, see 2.3
 ==========================================  =====================================
 
+The routed trial, each unit in colour (flow/layout_image.py on 6_final.def):
+
+.. image:: 008-top-routed-trial.png
+
 2 Findings
 ----------
 

@@ -8,3 +8,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 007-top-tree-groute,2026-12-22,top,grt,-86.2,,-85.0,overflow,,,,07e641f,four trees; gate and tile balance; small leaf clusters cut hold buffers from 16325 to 1690; bay overflow x 600-700 um
 007b-top-tree-groute,2026-12-22,top,grt,-57.5,,,0,,,,3761af0,tree 6: rank A held mid-array; placed -68.8 ideal; after tree -17.5 / hold met (3866 buffers); grt no overflow
 007c-top-tree-groute,2026-12-23,top,grt,-140.5,-832,10.0,0,,,47998,dcbe50a,tree 7: port rank held at its pins; placed -47.9 ideal; after tree -27.0 hold met (12869 buffers); misses at pair ranks
+008-top-route-trial,2026-12-23,top,route,-31.5,-123.8,-36.1,0,1,,,dcbe50a,tree 7 routed in 55 min (1 M4 spacing); trial signoff FAIL; weight SRAM VSS cut off; GDS lacked tile; func SDC then held scan_en/scan_in (d5f48fe)
+009-make-signoff,2026-12-23,both,signoff,-98.6,-1106,-31.5,0,0,90148,,3c2b4a1,clean make signoff; tile SIGNOFF PASS; top OPEN at b460b68 (slack electrical clocks ir drc equiv rtl); scan shift PASS both levels

@@ -16,15 +16,16 @@ plan review in doc/design_review.rst.
 ## Status
 
 The design is **not signed off**. The tile `mxu_tile` is signed off: its
-whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611). The top was
-placed within the placed-timing bound on its first floorplan (runs/006), and
-taken through seven clock trees and global routes (runs/007). The seventh was
-routed in detail as a trial and run through `signoff run` whole (runs/008):
-SIGNOFF FAIL, with every miss traced to its cause there. Its fixes (the weight
-SRAMs under both supplies' M9 stripes, a gap between the stacked weight SRAMs,
-the tile's layout in the top's GDS, scan_en and scan_in held at 0 in func)
-are committed. A whole `make signoff` from a clean checkout of commit 3c2b4a1
-is running (run 009); its figures replace the trial's here when it ends.
+whole `signoff run` gave SIGNOFF PASS (runs/005, commit 58b1611), and again in
+the first whole `make signoff` from a clean checkout (runs/009, commit
+3c2b4a1), whose tile netlist is identical. That run also took the top to GDS
+and views with no router violation, ran the top's whole `signoff run` and the
+project's checks. The top is not signed off: its run is OPEN at commit b460b68
+(the same layout, functional SDC holding scan_en and scan_in at 0) on
+slack, slew, clocks, IR, DRC on the grid's via stacks and the equivalence
+tool rows, each in signoff/pending with its figure and cause. The routed
+trial before it (runs/008) found the floorplan faults that run 009 no longer
+has.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -52,13 +53,18 @@ commit of each figure.
 | Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Scan shift, tile and top | every chain | tile 2 chains (routed tile), top 9 chains, 30,610 flops (placed top) | `make scan-shift-tile`, `scan-shift-top` | 8f2584c |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`), routed trial | SIGNOFF PASS | SIGNOFF FAIL: equiv, rtl, macros, grid, routing, ir, drc, lvs, slack, clocks, electrical | runs/008 | dcbe50a (layout) |
-| Top setup slack, routed trial, func SS | at least 0 | -31.5 ps on 13 endpoints (scan_en, scan_in held at 0) | runs/008 | d5f48fe (SDC) |
-| Top hold slack, routed trial, FF | at least 0 | -36.1 ps on 103 endpoints (chain hops into the pair ranks) | runs/008 | dcbe50a |
-| Top static IR drop, routed trial | 2.5% | 5.26% (VDD, at a weight SRAM cut off from VSS) | runs/008 | dcbe50a |
-| Top power, workload, routed trial | | 223.8 mW | runs/008 | dcbe50a |
-| Top detailed-route violations, routed trial | 0 | 1 (M4 spacing at the stacked weight SRAMs) | runs/008 | dcbe50a |
+| Whole `make signoff` from a clean checkout | both levels to GDS, every check | build of both levels 2 h 15 min, then both sign-off runs and the checks | runs/009 | 3c2b4a1 |
+| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/009 | 3c2b4a1 |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | OPEN: slack, electrical, clocks, ir, drc, equiv and rtl (tool rows) | runs/009 | b460b68 (SDC), 3c2b4a1 (layout) |
+| Top setup slack, sign-off, func SS | at least 0 | -98.6 ps on 39 endpoints (tile outputs into the pair ranks) | runs/009 | b460b68 |
+| Top hold slack, sign-off, FF | at least 0 | -31.5 ps on 42 endpoints | runs/009 | b460b68 |
+| Top static IR drop | 2.5% | 5.38% VDD, 5.05% VSS (at the 256x32 SRAMs) | runs/009 | 3c2b4a1 |
+| Top detailed-route violations | 0 | 0 (5 iterations, 53 min) | runs/009 | 3c2b4a1 |
+| Top grid, LVS, macros, routing rules | pass | pass | runs/009 | 3c2b4a1 |
+| Top DRC | pass | M6.W.2, M7.W.2, V7.M7.EN.1 on the grid's via stacks (routed trial; run 009's in runs/009) | runs/008 | dcbe50a |
+| Top power, workload | | 223.8 mW (routed trial) | runs/008 | dcbe50a |
+| Scan shift on the routed netlists | every chain | tile 2 chains, top 9 chains and 30,610 flops: PASS | runs/009 | 3c2b4a1 |
+| Flat timing, routed netlists with SPEF | setup and hold met | func slow -364.3 ps setup (scan_in, held from b460b68), -14.9 ps hold; see runs/009 | runs/009 | 3c2b4a1 |
 
 Known weaknesses:
 - The top's tree builder hangs clock gates at the macro sinks' level, so gated
@@ -70,8 +76,9 @@ Known weaknesses:
 - The top's grid stacks vias from M5 straight to M8, whose 1.6 um landings
   break the 640 nm width limit of M6 and M7 (938 and 287 places in the trial,
   runs/008). The grid needs M7 straps of its own; that changes the floorplan.
-- The routed trial's IR drop (5.26%) peaks at a weight SRAM; whether the drop
-  stays over 2.5% once the SRAM reaches VSS is read from run 009.
+- The top's IR drop (5.38% VDD, 5.05% VSS, runs/009) peaks at the two 256x32
+  SRAMs, which draw their supply through the stacks under one M9 strap of each
+  net.
 - `equiv` and `rtl` count the tiles' `scan_in` pins, which the stitching joins
   to the chains, as changed macro inputs, because [[inserted]] `ports` takes
   only top-level ports; `rtl` then leaves the spare lane's sums undecided
@@ -100,13 +107,14 @@ both levels (frozen at 8f2584c, doc/specification.rst section 12.6), tile and
 top benches (all runs pass on RTL), constraints of both levels and modes, scan
 insertion and stitching at both levels, the tile to GDS with its hand-off views
 and SIGNOFF PASS, the top placed within the bound, the top routed, finished and
-viewed (trial, runs/008), the project's scripts (scan shift, four-state, flat
+viewed, and a whole `make signoff` from a clean checkout (runs/009), the project's scripts (scan shift, four-state, flat
 timing, clock report, port-to-tap, floorplan and chain checks, grid check over
 the SRAMs, bump feed points), each with a failing case.
 
-Open: the whole `make signoff` of run 009 and its record; the top's misses in
-signoff/pending (timing, slew, clocks, IR, DRC on the grid's via stacks, the
-equivalence tool row); the repair stage on the routed database.
+Open: the top's misses in signoff/pending (timing, slew, clocks, IR, DRC on
+the grid's via stacks, the equivalence tool rows); the repair stage on the
+routed database; flat timing's port budgets and shift-mode clock gates (listed
+weaknesses).
 
 ## Tools
 
