@@ -62,6 +62,15 @@ corners, power, macros, gatesim, exceptions, constrained, sdc, lvs)::
                        slew/func/TT: 179.37 ps (at most 60), u_result_merge.g_pair[1].data_q[247]$_DFF_P_/CLK; 68 of 3810 pins over
     FAIL  ir           drop/VDD: 5.3801 % (at most 2.5), 37.7 mV at u_checker.g_buffer[0].weight.ram
                        drop/VSS: 5.046 % (at most 2.5), 35.3 mV at u_checker.g_buffer[1].weight.ram
+    FAIL  drc          rule/M6.W.2: 916 of 'Max. vertical width of M6 : 640nm' at (3.32, 100.28) ...
+                       rule/M7.W.2: 305 of 'Max. horizontal width of M7 : 640nm' at (10.42, 59.34) ...
+                       rule/V7.M7.EN.1: 158 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+                       note: the deck ran on 360 of the die's 1800 windows
+    ERROR record       runs/signoff.csv has no row for ganymede_mxu
+    SIGNOFF FAIL ganymede_mxu (not signed off): 22 passed; failed: equiv, rtl, ir, drc, slack, clocks, electrical, record
+
+The run took about 59 minutes (05:35 to 06:34), drc alone 3,200 s.
+Workload power 224.4 mW.
 
 3 Project checks on the build of 3c2b4a1
 ----------------------------------------
@@ -95,13 +104,29 @@ Flat timing (both routed netlists, the top's SPEF and each tile's by
 
 The 2,243 drivers are the tree builder's dummy loads and the unread AHB inputs,
 whose nets have no load; the script now counts only drivers with loads
-(commit of this record). The worst setup paths start at ``scan_in[7]``
+(commits 9739a96 and dbedfc5). The worst setup paths start at ``scan_in[7]``
 (-364.3 ps, held at 0 from b460b68) and at the feature ports (-163.8 ps into
 the port rank), whose budgets flat timing counts from the mean arrival over
 all registers, the tiles' inner ones included (a listed weakness). In shift,
 the 53,931 unconstrained endpoints are the gated registers that OpenSTA leaves
 unclocked behind a clock gate whose test enable is held at 1 (a listed
 weakness); ``signoff`` times them.
+
+Flat timing again on the same build with the script and SDC of commit
+dbedfc5 (loadless drivers counted apart, scan_en and scan_in held in func)::
+
+    mode  corner  setup WNS       TNS  fail  hold WNS       TNS  fail  seconds  status
+    func  slow       -163.8  -11784.4   413     -14.9     -72.6     7      297  FAIL
+    func  fast        108.9       0.0     0     -31.5    -305.1    42      317  FAIL
+    shift slow        619.1       0.0     0      29.6       0.0     0      179  FAIL
+    shift fast        781.6       0.0     0      -0.1      -0.1     1      173  FAIL
+    FAIL  shift slow: check_setup: Warning: There are 53931 unconstrained endpoints.
+
+Every driver with a load is annotated. The hold figures equal the top's
+sign-off run (-14.9 ps at SS, -31.5 ps at FF), so hold across the tile
+boundary adds no miss of its own. The setup misses at SS are the feature
+ports into the port rank, against the mean over all registers (a listed
+weakness), where the top's own run meets them.
 
 4 What follows
 --------------

@@ -61,10 +61,10 @@ commit of each figure.
 | Top static IR drop | 2.5% | 5.38% VDD, 5.05% VSS (at the 256x32 SRAMs) | runs/009 | 3c2b4a1 |
 | Top detailed-route violations | 0 | 0 (5 iterations, 53 min) | runs/009 | 3c2b4a1 |
 | Top grid, LVS, macros, routing rules | pass | pass | runs/009 | 3c2b4a1 |
-| Top DRC | pass | M6.W.2, M7.W.2, V7.M7.EN.1 on the grid's via stacks (routed trial; run 009's in runs/009) | runs/008 | dcbe50a |
-| Top power, workload | | 223.8 mW (routed trial) | runs/008 | dcbe50a |
+| Top DRC | pass | M6.W.2 916, M7.W.2 305, V7.M7.EN.1 158 on the grid's via stacks (360 of 1,800 windows) | runs/009 | 3c2b4a1 |
+| Top power, workload | | 224.4 mW | runs/009 | 3c2b4a1 |
 | Scan shift on the routed netlists | every chain | tile 2 chains, top 9 chains and 30,610 flops: PASS | runs/009 | 3c2b4a1 |
-| Flat timing, routed netlists with SPEF | setup and hold met | func slow -364.3 ps setup (scan_in, held from b460b68), -14.9 ps hold; see runs/009 | runs/009 | 3c2b4a1 |
+| Flat timing, routed netlists with SPEF | setup and hold met | func slow -163.8 ps setup (feature ports, against the mean over all registers), hold -14.9 ps SS and -31.5 ps FF, as the top run; shift fails on 53,931 endpoints unclocked in OpenSTA | runs/009 | 3c2b4a1 (build), dbedfc5 (script, SDC) |
 
 Known weaknesses:
 - The top's tree builder hangs clock gates at the macro sinks' level, so gated
