@@ -8,18 +8,28 @@
 ``make signoff`` in a clean clone of commit 3c2b4a1, with an empty build
 folder: the tile's flow to GDS and views (8 threads), the top's flow to GDS
 and views (6 threads), ``signoff run`` on the tile and then on the top (8
-jobs each), and the project's checks. Started 03:08, build finished 05:23.
+jobs each), and the project's checks. Started 03:08, build finished 05:23,
+whole run ended 06:40 (3 h 31 min 39 s) with exit status 2: the top's
+sign-off run and flat timing failed, every other step passed, and every
+check ran.
 
 The project's checks (scan shift at both levels, four-state, flat timing,
 clock reports, port-to-tap) were started from the same clone and build as soon
 as the build had finished, beside the two sign-off runs, and ``make signoff``
-repeats them after the sign-off runs.
+repeated them after the sign-off runs with the same results (scan shift 2 and
+9 chains PASS, four-state PASS, the same flat timing table, clock reports,
+port-to-tap PASS).
 
 The top's sign-off run was also made at commit b460b68 on the same build
 (``signoff run signoff/ganymede_mxu.toml --record``, out folder
 ganymede_mxu_head): that commit changes only the functional SDC (scan_en and
 scan_in held at 0, which the flow's SDC frees again, so the layout is
-unchanged) and adds signoff/pending. Its figures are in runs/signoff.csv.
+unchanged) and adds signoff/pending. It ended SIGNOFF OPEN in 68 min (6 jobs,
+beside the other): 22 checks passed, and equiv, rtl, ir, drc, slack, clocks
+and electrical failed only on items that signoff/pending lists. Its figures
+are in runs/signoff.csv (setup -98.6 ps, hold -31.5 ps, 224.4 mW, 26,815 timed
+endpoints). Its checkout was moved to 9739a96 midway, which changes only the
+flat timing script and its test.
 
 ==========================================  =========================================
 Step                                        Result

@@ -53,9 +53,9 @@ commit of each figure.
 | Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Whole `make signoff` from a clean checkout | both levels to GDS, every check | build of both levels 2 h 15 min, then both sign-off runs and the checks | runs/009 | 3c2b4a1 |
+| Whole `make signoff` from a clean checkout | both levels to GDS, every check | 3 h 32 min: both levels to GDS and views, both sign-off runs, every project check | runs/009 | 3c2b4a1 |
 | Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/009 | 3c2b4a1 |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | OPEN: slack, electrical, clocks, ir, drc, equiv and rtl (tool rows) | runs/009 | b460b68 (SDC), 3c2b4a1 (layout) |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks, ir, drc, equiv and rtl (tool rows), all on signoff/pending | runs/009 | b460b68 (SDC), 3c2b4a1 (layout) |
 | Top setup slack, sign-off, func SS | at least 0 | -98.6 ps on 39 endpoints (tile outputs into the pair ranks) | runs/009 | b460b68 |
 | Top hold slack, sign-off, FF | at least 0 | -31.5 ps on 42 endpoints | runs/009 | b460b68 |
 | Top static IR drop | 2.5% | 5.38% VDD, 5.05% VSS (at the 256x32 SRAMs) | runs/009 | 3c2b4a1 |
