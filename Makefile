@@ -48,25 +48,42 @@ test: test-model bench-tile bench-top early-tile early-top
 # Whole sign-off: both levels to GDS, the command, then the project's checks
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-build signoff-checks signoff-tile signoff-top
+.PHONY: signoff signoff-build signoff-build-tile signoff-build-top signoff-checks signoff-tile signoff-top
 
+# The tile's sign-off run needs only the tile's results, so it runs beside
+# the top's flow (at SIGNOFF_TILE_JOBS jobs while the flow holds the other
+# cores); the top's run and the project's checks follow the top's build.
+# Every step runs whatever an earlier one gave, and the target fails when
+# any of them failed.
 signoff:
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k signoff-checks
+	$(MAKE) --no-print-directory signoff-build-tile
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_TILE_JOBS=4 > build/signoff-tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory signoff-build-top; build=$$?; \
+	wait $$tile; tile_run=$$?; cat build/signoff-tile.log; \
+	$(MAKE) --no-print-directory -k signoff-checks; checks=$$?; \
+	echo "signoff: tile run exit $$tile_run, top build exit $$build, checks exit $$checks"; \
+	[ $$tile_run -eq 0 ] && [ $$build -eq 0 ] && [ $$checks -eq 0 ]
 
-signoff-build:
+signoff-build: signoff-build-tile signoff-build-top
+
+signoff-build-tile:
 	$(MAKE) --no-print-directory tile-place tile-check tile-cts tile-grt tile-route tile-final tile-views
+
+signoff-build-top:
 	$(MAKE) --no-print-directory top-place top-check top-cts top-grt top-route top-eco top-final top-views
 
-signoff-checks: signoff-tile signoff-top scan-shift-tile scan-shift-top four-state flat-timing \
+# The top's run reads the tile's (build/signoff/mxu_tile), so signoff-tile
+# goes first when these are run by hand.
+signoff-checks: signoff-top scan-shift-tile scan-shift-top four-state flat-timing \
                 clock-report-tile clock-report-top clock-targets port-to-tap \
                 final-slvt-tile final-slvt-top final-tile final-top final-supply
 
-# The top's run reads the tile's, so the tile goes first.
-signoff-tile:
-	$(SIGNOFF) run signoff/mxu_tile.toml -j 8
+SIGNOFF_TILE_JOBS ?= 8
 
-signoff-top: signoff-tile
+signoff-tile:
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_TILE_JOBS)
+
+signoff-top:
 	$(SIGNOFF) run signoff/ganymede_mxu.toml -j 8
 
 clean:

@@ -636,13 +636,15 @@ x, halfway between the clock pins of the column's north and south tiles.
 
 Each tap drives three kinds of branch, each through its own buffer or gate.
 
-=================  ============================  =====================================
-Branch             Driver at the tap             Sinks
-=================  ============================  =====================================
-tile pair          one BUFx24                    the two tiles' ``clk`` pins
-ungated registers  one BUFx24 and a leaf tree    the column's ungated registers, SRAMs
-gated group        a gate copy and its tree      the group's registers in the column
-=================  ============================  =====================================
+=================  ==========================================  =====================================
+Branch             Driver from the tap                         Sinks
+=================  ==========================================  =====================================
+tile               one BUFx24 3 um from the tile's ``clk`` pin  that tile's ``clk`` pin
+ungated registers  one BUFx24 at the tap and a leaf tree        the column's ungated registers
+SRAM               a twin of the nearest leaf's last driver,    the SRAM's ``clk`` pin
+                   beside the SRAM's pin edge
+gated group        a gate copy and its tree                     the group's registers in the column
+=================  ==========================================  =====================================
 
 A column's ungated registers are split into leaf nets of at most 64
 registers, in order along the column, and each leaf net has its own buffer at
@@ -650,14 +652,30 @@ the tap. The tree builder builds only the leaf nets and the gated nets, in
 clusters of at most 16 sinks within 30 um, so each of its trees is two or three
 levels deep and spreads by a few picoseconds. After the tree, every branch gets
 a chain of BUFx4 buffers at its tap, so that it reaches its sinks with the
-latest branch of its clock. A tile pair's branch counts the tile's own latency
-to its latest register (214 ps in the slow view, 225 ps with the 5% late
-derate that the top's own arrivals carry), so the tiles' pins are reached that
-much earlier than the top's registers (flow/ganymede_mxu/clock_trunk.tcl and
-clock_balance.tcl). The SRAM clock pins are hung on the nearest leaf of the
-ungated registers' tree. Trunk buffers whose place falls on an SRAM (the node
+latest branch of its clock. A tile's branch counts the tile's own latency to
+its latest register (214 ps in the slow view, 225 ps with the 5% late derate
+that the top's own arrivals carry), which is close to the middle of its
+registers' span as the tile's routed clock report measures it (211 to 240 ps,
+run 009), so the tiles' pins are reached that much earlier than the top's
+registers (flow/ganymede_mxu/clock_trunk.tcl and clock_balance.tcl). The
+view's shortest latency (171 ps) counts the tile's clock gates, not its
+registers, and is not used. Trunk buffers whose place falls on an SRAM (the node
 for columns 6 and 7 and the tap of column 7) stand in the channel beside it,
 and their wires cross the SRAMs on the upper layers.
+
+Every clock pin is reached over a short wire from a strong driver, since the
+routed extraction reads the long clock wires as resistive: in run 011 a
+BUFx24 at the tap driving both tiles of its column over 57 um of wire each gave
+64 to 80 ps of slew at the tiles' pins at TT, a last-level buffer that the tree
+builder had left 45 to 66 um from its registers (across an SRAM) gave up to
+83 ps, and an SRAM pin of 25 fF hung on a leaf net sized for a few registers
+gave 115.6 ps, against the 60 ps limit. Each tile therefore has its own buffer
+beside its pin, each SRAM a driver of its own (the same cell on the same feed
+as the nearest register leaf's last driver, so that it is clocked with those
+registers), and after the tree every driver of clock pins that stands more
+than 10 um from the load-weighted centre of its pins is moved there with the
+tree builder's dummy loads, before the branches are balanced
+(flow/ganymede_mxu/clock_leaves.tcl).
 
 The tile's port budgets count from the mean arrival at the tile's own
 registers (its SDC), not from its clock pin, so the lead of the pin moves no

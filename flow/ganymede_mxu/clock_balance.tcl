@@ -142,7 +142,7 @@ proc branches {tile_depth} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(clk_tile_[0-9]+|clk_leaf_[0-9]+_[0-9]+|hclk_leaf_[0-9]+)$} $name]} {
+    if {[regexp {^(clk_tile_[0-9]+_[ns]|clk_leaf_[0-9]+_[0-9]+|hclk_leaf_[0-9]+)$} $name]} {
       set input  [$inst findITerm A]
       set output [[$inst findITerm Y] getNet]
     } elseif {[string match ICG* $master]} {

@@ -3,14 +3,14 @@
 # =============================================================================
 
 # The core clock enters above the middle of the array, and its root buffer
-# stands on the spine's centre line there. The trunk branches as a binary
-# tree along that line, so that the eight column taps (one between each north
-# and south tile pair) are reached through equal wire and equal stages.
-# Each tap drives three kinds of branch: the two tiles' clock pins, a leaf net
-# for the column's ungated registers, and one clock gate for each gated group
-# that has registers in the column. The tree builder then builds only the
-# leaf nets and the gated nets; the trunk and the tile nets are left as built
-# here. The fabric clock gets a trunk of its own, from its pin to its
+# stands on the spine's centre line there. The trunk branches as a binary tree
+# along that line, so that the eight column taps (one between each north and
+# south tile pair) are reached through equal wire and equal stages. Each tap
+# drives three kinds of branch: a buffer at each of the two tiles' clock pins,
+# a leaf net for the column's ungated registers, and one clock gate for each
+# gated group that has registers in the column. The tree builder then builds
+# only the leaf nets and the gated nets; the trunk and the tile nets are left
+# as built here. The fabric clock gets a trunk of its own, from its pin to its
 # registers. clock_balance.tcl evens the branches out once the leaves exist.
 
 # ORFS sources hooks inside a procedure, so the names that the procedures
@@ -213,15 +213,24 @@ foreach {column net} [branch clk_trunk_ $root 0 7 $middle_x] {
 # Branches at each tap
 # =============================================================================
 
-# Tiles
+# Tiles: one buffer for each tile's clock pin, standing beside the pin on the
+# spine's side, so that the pin's own wire is a few micrometres long. A
+# buffer at the tap driving both pins left 57 um of wire on each, which the
+# routed extraction read as 64 to 80 ps of slew at TT against the 60 ps limit
+# (runs/011). The tap's wire to the two buffers carries no clock pin.
+set tile_offset 3.0
 foreach iterm $tiles {
-  dict lappend tile_pins [column_of [lindex [iterm_center $iterm] 0]] $iterm
-}
-dict for {column pins} $tile_pins {
-  set net [new_buffer clk_tile_$column $tap_master [lindex $column_x $column] $spine_y [dict get $taps $column]]
-  foreach iterm $pins {
-    $iterm connect $net
+  lassign [iterm_center $iterm] pin_x pin_y
+  set column [column_of $pin_x]
+  if {$pin_y > $spine_y} {
+    set side n
+    set buffer_y [expr {$pin_y - $tile_offset}]
+  } else {
+    set side s
+    set buffer_y [expr {$pin_y + $tile_offset}]
   }
+  set net [new_buffer clk_tile_${column}_$side $tap_master $pin_x $buffer_y [dict get $taps $column]]
+  $iterm connect $net
 }
 
 # A leaf net takes at most this many registers, so that the tree builder's

@@ -2,7 +2,7 @@
 # flow.mk  ORFS targets of the ganymede_mxu top level
 # =============================================================================
 
-TOP_NUM_CORES      ?= 6
+TOP_NUM_CORES      ?= 10
 TOP_WORK_HOME      ?= $(CURDIR)/build/ganymede_mxu
 TOP_TILE_ABSTRACT  ?= $(CURDIR)/build/views/mxu_tile
 
@@ -48,7 +48,7 @@ top-route:
 # read. Extraction runs in sessions of its own (eco_extract.tcl). The detailed route depends on the thread count, so the count is
 # pinned. Each mode and corner is then judged in a session of its own, and
 # a miss stops the chain before the database is handed on.
-TOP_ECO_THREADS     = 6
+TOP_ECO_THREADS     = 10
 TOP_ECO_MODES       = func shift
 TOP_ECO_CORNERS     = slow typ fast
 TOP_REPORTS         = $(subst /results/,/reports/,$(TOP_RESULTS))

@@ -6,8 +6,9 @@
 # SRAM clock pins on the register tree
 # =============================================================================
 
-# Each SRAM takes the leaf net of the nearest ungated flip-flop on the same
-# clock, so it is clocked with the checker's registers around it.
+# Each SRAM is clocked with the nearest ungated flip-flop on the same clock,
+# from the same feed through a driver of its own, so that it is clocked with
+# the checker's registers around it.
 global sram_clock_pins
 set block [ord::get_db_block]
 
@@ -53,6 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set sram_count 0
 foreach entry $sram_clock_pins {
   lassign $entry pin port
   lassign [leaf_center $pin] x y
@@ -72,10 +74,37 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     error "post_cts: no leaf net of the register tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "post_cts: %s/clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-          [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # The SRAM gets a driver of its own, a twin of that leaf's driver on the
+  # same feed, standing beside its clock pin outside the SRAM's pin edge. Hung on
+  # the leaf net itself, its 25 fF pin pulled a net sized for a few
+  # registers to 115.6 ps of slew at TT (runs/011).
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  set name  clk_sram_[incr sram_count]
+  set twin  [odb::dbInst_create $block [$driver getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_out]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  $pin connect $twin_net
+  set sram_box [[$pin getInst] getBBox]
+  if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set twin_x [expr {[$sram_box xMin] - 3 * [$block getDbUnitsPerMicron]}]
+  } else {
+    set twin_x [expr {[$sram_box xMax] + 1 * [$block getDbUnitsPerMicron]}]
+  }
+  $twin setLocation $twin_x [expr {int($y)}]
+  $twin setPlacementStatus PLACED
+  puts [format "post_cts: %s/clk on %s, a twin of the driver of %s, %.1f um away" [[$pin getInst] getName] $name \
+          [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # =============================================================================
 # Constraints on the built tree, gate balance and repair

@@ -22,6 +22,10 @@ export VERILOG_TOP_PARAMS = LANES $(TILE_LANES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_DIR)/constraints/mxu_tile.func.sdc
 
+# Largest transition, in ps at every corner, that the tile's views allow on
+# each input but the clock (abstract.tcl): their scalar arcs hold up to it.
+export TILE_INPUT_SLEW    = 60
+
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT
 export ADDER_MAP_FILE          =
