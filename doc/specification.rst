@@ -876,6 +876,23 @@ The tile is closed against its share of these paths. Its inputs (``in_*``,
 wire, 40 ps for the OR, 25 ps of setup and 25 ps of derate). These budgets are
 replaced by figures from the top's placed timing.
 
+The tile's Liberty views give each input a scalar setup and hold time, taken
+at one transition on the pin. Taken with none, they held only while the top
+delivered its inputs with a small transition, and nothing limited it: the
+routed extraction of run 011 read 3,712 of the 4,848 tile input pins above
+150 ps at the slow corner, up to 1.2 ns on the broadcast and 1.8 ns on the
+scan hops between tiles, and flat timing found a tile reset input whose input
+buffer took 112 ps more than the view allowed for (func setup -118.5 ps). The
+views are therefore written at a 60 ps transition on every input but ``clk``
+(``TILE_INPUT_SLEW``), and each such input carries ``max_transition`` 60 ps,
+which the top's repair keeps on every net into a tile, mostly with a buffer
+near the tile's pins. The setup times then bound every transition up to the
+limit (``rst_n`` 163.3 ps at the slow corner, 141.7 ps with no transition).
+The hold times are up to one input buffer's slew delay short for a faster
+edge (15 ps on ``rst_n`` at the fast corner), which the top's 35 ps hold
+margin in its routed repair covers. Sign-off judges the same limit on the tile
+pins, and flat timing times the tiles' own netlists.
+
 11.3 Ports
 ~~~~~~~~~~
 

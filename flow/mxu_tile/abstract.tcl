@@ -29,18 +29,23 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(TILE_ABSTRACT_DIR)
+
+# The view's setup and hold arcs are scalars, taken at the input transition
+# of this session. With none, flat timing of run 011 found a tile reset input
+# reached with 157 ps of slew, whose input buffer then took 287 ps, 112 ps
+# more than the view allowed for. The arcs are therefore taken at
+# TILE_INPUT_SLEW, and each input but the clock carries that figure as its
+# max_transition, so that the top's repair keeps its nets to the tile within
+# the slew at which the setup arcs still hold. Hold arcs taken so are up to
+# one input buffer's slew delay (15 ps on rst_n at the fast corner) short for a
+# faster edge, which the top's hold margin covers. The limit is written into
+# the view here, since write_timing_model writes none.
+set input_slew $::env(TILE_INPUT_SLEW)
+set_input_transition $input_slew [delete_from_list [all_inputs] [get_ports clk]]
+
 set view $::env(TILE_ABSTRACT_DIR)/mxu_tile_$corner.lib
 write_timing_model -library_name mxu_tile_$corner $view
 
-# The view's setup and hold arcs are scalars, taken at the input transition
-# of this session, which is 0 with no driving cell. Flat timing of run 011
-# found a tile reset input reached with 157 ps of slew, whose input buffer
-# then took 287 ps, 112 ps more than the view's scalar allowed for. Each
-# input but the clock therefore carries a max_transition in the view, so
-# that the top's repair keeps its nets to the tile within the slew at which
-# the scalars still hold. The edit is made here, on the written view, since
-# write_timing_model writes no such limit.
-set input_slew $::env(TILE_INPUT_SLEW)
 set handle [open $view]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -62,4 +67,5 @@ set handle [open $view w]
 puts -nonewline $handle [join $edited "\n"]
 close $handle
 puts "abstract: max_transition $input_slew ps on $limited input pins and buses of $view"
+
 write_abstract_lef -bloat_occupied_layers $::env(TILE_ABSTRACT_DIR)/mxu_tile.lef
