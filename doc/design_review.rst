@@ -10,8 +10,10 @@ the fixes below were taken into it. Rows 1 to 10 are the serious findings of tha
 review and rows 11 to 20 its lesser findings. Rows 21 to 26 are the cases of a
 second review of the fixed plan. Rows 27 to 35 are the review of the changed
 core clock distribution (section 9 of the specification), and rows 36 to 43 the
-review of the tiles' chains joined in the top's RTL (section 7). Each reviewer
-had only the statement of work and the changed plan. A bench run is named by its plusarg (top bench
+review of the tiles' chains joined in the top's RTL (section 7). Rows 44 to 54
+are the review of the clock pins' drivers (section 9.1) and the tile's input
+transition limit (section 11.2). Each reviewer had only the statement of work
+and the changed plan. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
 
@@ -358,3 +360,86 @@ unless a level is given.
      - lesser
      - Section 12.6 lists the change and its reason.
      - equiv, rtl
+   * - 44
+     - Each tile's buffer beside its pin is still fed over 57 um of wire from
+       the tap, so the slew moves to the buffer's input.
+     - major
+     - None needed for the clock slew limit, which judges clock pins. The
+       buffer's input is judged by the 320 ps transition limit, and its delay
+       is in the branch that the balance measures (section 9.1).
+     - clocks, electrical
+   * - 45
+     - A rule that moves every driver of clock pins would pull trunk repeaters
+       onto their loads and collapse the repeater chain.
+     - major
+     - Section 9.1 states that only last-level nets (loads only clock pins of
+       registers, gates and SRAMs and dummy loads) are changed, and that the
+       trunk's and tiles' buffers are never moved. Moved cells are legalized
+       off the SRAMs.
+     - clocks, placement
+   * - 46
+     - The SRAM's driver copies a leaf driver sized for a few registers onto a
+       25 fF pin, so its delay and slew differ from the leaf's.
+     - major
+     - The leaf drivers are BUFx24, and the copy stands beside the SRAM's pin.
+       The estimate at the tree of the placed top gave every SRAM pin under
+       31.1 ps at the slow corner. The SRAM's arrival is measured in the
+       clock report (fakeram rows) and not balanced apart.
+     - clocks, clock report
+   * - 47
+     - A 60 ps limit with views taken at no transition leaves the setup loss
+       of a heavily loaded input buffer unbounded (about 40 ps on the reset
+       input).
+     - major
+     - The views are written at the 60 ps limit (section 11.2), so every
+       setup time bounds the transitions up to it. Hold times are then up to
+       15 ps short for a fast edge, within the top's 35 ps hold margin.
+     - flat timing, slack
+   * - 48
+     - The tile's latency is taken with no transition on ``clk``, while the
+       top delivers up to 60 ps.
+     - major
+     - Listed in section 9.2 as a shift of the tile's registers that the
+       window does not count. The clock report measures the tile's pins and
+       registers separately.
+     - clock-targets
+   * - 49
+     - The branch table lists four kinds and the text said three, and the
+       insertion budget still named a tile pair's branch.
+     - lesser
+     - Corrected in sections 9.1 and 9.2.
+     - none
+   * - 50
+     - The "latest register" latency of the view (214 ps) is not the latest of
+       the routed report (240 ps).
+     - lesser
+     - Section 9.1 states that the view's figure is used because it lies near
+       the middle of the routed span, and that the view's shortest latency
+       counts clock gates.
+     - clock-targets
+   * - 51
+     - The fast window of 40 ps does not follow from its own derivation
+       (25 ps of tile spread and 0.65 of the top's 30 ps give 45 ps).
+     - lesser
+     - The fast target is 45 ps in section 9.2 and in the project's clock
+       target check.
+     - clock-targets
+   * - 52
+     - The buffers that the tile input limit adds are not counted.
+     - lesser
+     - The run table's cell count and area include them, and the final SLVT
+       check counts their flavour.
+     - runs, final-slvt-top
+   * - 53
+     - The corner of each limit, and the setup margin that the plan names, are
+       not given.
+     - lesser
+     - The input limit holds at every corner, and the hold margin of the
+       routed repair (35 ps) is named in section 11.2.
+     - none
+   * - 54
+     - Run history and repeated figures in the plan read as a run record.
+     - lesser
+     - Kept short in section 9.1, since they give the reason for each driver
+       rule. The runs are recorded under runs/.
+     - none

@@ -634,7 +634,7 @@ least every 94 um, so the eight column taps are reached through the same wire
 length and the same six buffers. A tap stands on the centre line at its column's
 x, halfway between the clock pins of the column's north and south tiles.
 
-Each tap drives three kinds of branch, each through its own buffer or gate.
+Each tap drives four kinds of branch, each through its own buffer or gate.
 
 =================  ==========================================  =====================================
 Branch             Driver from the tap                         Sinks
@@ -669,12 +669,17 @@ BUFx24 at the tap driving both tiles of its column over 57 um of wire each gave
 64 to 80 ps of slew at the tiles' pins at TT, a last-level buffer that the tree
 builder had left 45 to 66 um from its registers (across an SRAM) gave up to
 83 ps, and an SRAM pin of 25 fF hung on a leaf net sized for a few registers
-gave 115.6 ps, against the 60 ps limit. Each tile therefore has its own buffer
-beside its pin, each SRAM a driver of its own (the same cell on the same feed
-as the nearest register leaf's last driver, so that it is clocked with those
-registers), and after the tree every driver of clock pins that stands more
-than 10 um from the load-weighted centre of its pins is moved there with the
-tree builder's dummy loads, before the branches are balanced
+gave 115.6 ps, against the 60 ps limit. Each tile therefore has a buffer
+beside its pin, whose input wire from the tap carries no clock pin and is
+judged by the 320 ps transition limit, and each SRAM has a driver of its own
+(a BUFx24 like the nearest register leaf's last driver, on the same feed, so
+that it is clocked with those registers). After the tree, every last-level
+net, whose loads are only clock pins of registers, gates and SRAMs and the
+tree builder's dummy loads, is split where its pins spread over more than
+40 um along either axis, each part on a twin of its driver from the same feed,
+and every such driver that stands more than 10 um from the load-weighted
+centre of its pins is moved there with its dummy loads. The trunk's and the
+tiles' buffers are not moved. This is done before the branches are balanced
 (flow/ganymede_mxu/clock_leaves.tcl).
 
 The tile's port budgets count from the mean arrival at the tile's own
@@ -686,9 +691,10 @@ fast corner (the views' latest-register latency of 136 ps with the derate).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The depth of the core tree is set by the tile. The trunk takes six buffers to
-the taps, about 340 ps at the slow corner, a tile pair's branch about 100 ps to
-the pins, and the tile 225 ps to its latest register, so the top's registers are
-balanced near 670 ps. The 5% derates cost a port path 5% of the whole latency,
+the taps, about 340 ps at the slow corner, a tile's branch about 100 ps to the
+pin through the balance chain and the buffer beside the pin, and the tile
+225 ps to its latest register, so the top's registers are balanced near
+670 ps. The 5% derates cost a port path 5% of the whole latency,
 because the port budgets count from the mean arrival at the port registers and
 share no clock path with the sender: 34 ps at 670 ps (section 11.3). A path
 between two registers pays 5% of each side's latency below their common point
@@ -714,14 +720,17 @@ Figure                                     Target                  Reason
 =========================================  ======================  ==========================
 mean ``clk`` insertion delay, slow         at most 700 ps          port derate within 35 ps
 ``clk`` port-register skew                 at most 47.2 ps         the port skew limit
-``clk`` register window of both levels     60 ps slow, 40 ps fast  see below
+``clk`` register window of both levels     60 ps slow, 45 ps fast  see below
 clock slew at every clock pin, TT          at most 60 ps           the clock slew limit
 =========================================  ======================  ==========================
 
 The window spans the top's registers and the tiles' registers through their
 own tree. It allows the tile's own spread (29 ps slow, 25 ps fast) and the
-top's leaf and balance spread (about 30 ps), so that skew adds at most that
-much to the derate on a hold check.
+top's leaf and balance spread (about 30 ps slow, and 20 ps at the fast
+corner's 0.65 of the slow delays), so that skew adds at most that much to the
+derate on a hold check. The tile's spread is taken with no transition on its
+clock pin, and the top's pin transition (up to 60 ps) moves the tile's
+registers together by a few picoseconds, which the window does not count.
 
 The project's clock report (``make clock-report-top``) measures these on the
 routed database, and the run table carries the number of hold buffers.

@@ -18,7 +18,7 @@ CLOCK = "clk"
 HEADER = ["level", "corner", "clock", "sinks", "count", "min_ps", "mean_ps", "max_ps", "spread_ps"]
 
 INSERTION_LIMIT_PS = 700.0
-WINDOW_LIMIT_PS = {"slow": 60.0, "fast": 40.0}
+WINDOW_LIMIT_PS = {"slow": 60.0, "fast": 45.0}
 
 # The reports print to 0.1 ps, so a spread can differ from max less min by up
 # to three half steps, and a sum of two figures can miss an exact limit by a

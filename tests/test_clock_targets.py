@@ -28,7 +28,7 @@ def test_targets_met_pass():
     assert "slow    mxu_tile registers           1675     211.0     228.3     240.5" in output
     assert "mean clk insertion delay, slow        676.3    700.0  PASS" in output
     assert "clk register window, slow              52.4     60.0  PASS    648.0 to 700.4 ps" in output
-    assert "clk register window, fast              37.0     40.0  PASS    410.0 to 447.0 ps" in output
+    assert "clk register window, fast              37.0     45.0  PASS    410.0 to 447.0 ps" in output
     assert "clock_targets: PASS 3 targets met" in output
 
 
@@ -37,7 +37,7 @@ def test_late_tile_registers_miss_window():
     assert status == 1, output
     assert "clk register window, slow              62.5     60.0  FAIL    648.0 to 710.5 ps" in output
     assert "(top 648.0 to 700.4, tiles 651.0 to 710.5)" in output
-    assert "clk register window, fast              37.0     40.0  PASS" in output
+    assert "clk register window, fast              37.0     45.0  PASS" in output
     assert "clock_targets: FAIL 1 of 3 targets missed" in output
 
 
