@@ -636,15 +636,15 @@ x, halfway between the clock pins of the column's north and south tiles.
 
 Each tap drives four kinds of branch, each through its own buffer or gate.
 
-=================  ==========================================  =====================================
-Branch             Driver from the tap                         Sinks
-=================  ==========================================  =====================================
-tile               one BUFx24 3 um from the tile's ``clk`` pin  that tile's ``clk`` pin
-ungated registers  one BUFx24 at the tap and a leaf tree        the column's ungated registers
-SRAM               a twin of the nearest leaf's last driver,    the SRAM's ``clk`` pin
+=================  ==============================================  =====================================
+Branch             Driver from the tap                             Sinks
+=================  ==============================================  =====================================
+tile               one BUFx24 3 um from the tile's ``clk`` pin     that tile's ``clk`` pin
+ungated registers  one BUFx24 at the tap and a leaf tree           the column's ungated registers
+SRAM               a twin of the nearest leaf's last driver,       the SRAM's ``clk`` pin
                    beside the SRAM's pin edge
-gated group        a gate copy and its tree                     the group's registers in the column
-=================  ==========================================  =====================================
+gated group        a gate copy and its tree                        the group's registers in the column
+=================  ==============================================  =====================================
 
 A column's ungated registers are split into leaf nets of at most 64
 registers, in order along the column, and each leaf net has its own buffer at
