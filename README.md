@@ -27,6 +27,17 @@ rebuilt and the routed repair stage was not run on it) leaves slack, slew,
 clock slew open, each in signoff/pending with its figure and cause. IR drop
 (2.17%), DRC, equivalence, LVS and the die-area goal now pass at the top.
 
+Commits after e4993eb give every clock pin a short wire from its own driver
+(a buffer beside each tile's pin, a driver for each SRAM, leaf nets split and
+their drivers moved to their pins), write the tile's views at the 60 ps input
+transition that they now allow as a limit, run the tile's sign-off beside the
+top's flow, and pin the top's flow and routed repair at 10 threads. The trial
+of these on run 011's floorplan (runs/012) had no clock pin over 31.1 ps at
+the slow corner at the tree (estimate; run 011's tree had 38 over 60 ps) and
+routed globally without overflow. Their first whole `make signoff` from a
+clean checkout is runs/012 and is not finished, so the figures below are
+still those of run 011.
+
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
 
@@ -66,7 +77,7 @@ commit of each figure.
 | Scan shift on the routed netlists | every chain | 10 chains, 30,610 flip-flops, 3,576 cycles in both clock orders: PASS (tile 2 chains PASS in run 009) | runs/011 | e4993eb |
 | Flat timing, routed netlists with SPEF | setup and hold met | func slow -118.5 ps on 327 endpoints (tile reset broadcast into column 7), hold -5.1 ps at FF as the top's run; shift met at SS, no register unclocked | runs/011 | e4993eb |
 | Top clock, `clk` registers, slow | mean at most 700 ps | 573.2 to 619.0 ps, mean 594.1 ps (run 009: 608.9 to 819.2) | `make clock-report-top`, runs/011 | e4993eb |
-| Top clock window of both levels | 60 ps slow, 40 ps fast | 59.1 ps slow, 50.2 ps fast (miss) | `make clock-targets`, runs/011 | e4993eb |
+| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 59.1 ps slow, 50.2 ps fast (miss) | `make clock-targets`, runs/011 | e4993eb |
 | Top clock-pin slew, TT | at most 60 ps | 115.6 ps on 34 pins (east pair rank leaves) | runs/011 | e4993eb |
 | Top hold buffers | | 8,191 (run 009: 12,161) | runs/011 | e4993eb |
 | Top slew, SS | at most 0.32 ns | 1.08 ns on 141 pins (checker capture lines) | runs/011 | e4993eb |
