@@ -15,3 +15,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 010c-top-trunk5-cts,2026-12-23,top,cts,-9.6,,10.0,,,,,6909,9385d75,"gates and leaves in clusters of 64, LVT gates, hclk trunk; clk regs 655-688 ps, tiles 661-679 ps, hclk 456-484 ps"
 011-top-integrated-grt,2026-12-23,top,grt,-42.0,-194.5,10.0,0,,88948,,8191,9397aa0,"tiles chains in RTL, M7 grid, trunk; tree -0.1 ps, 6693 hold buffers; grt 17.06% usage no overflow; rank gate enables at -42 ps on grt estimate"
 011-top-integrated-signoff,2026-12-23,top,signoff,-15.3,-25.0,-5.1,0,0,89953,35811,8191,e4993eb,"routed 55 min 0 violations; signoff OPEN: setup 3 endpoints, hold FF 3, slew 141 pins, clock slew 115.6 ps; ir 2.17%/2.01%, drc 0 judged, equiv rtl lvs pass; clk regs 573-619 ps SS; top-eco not run"
+012a-top-leaves-cts,2026-12-23,top,cts,,,10.0,,,,,6161,01b4c78,"tile buffers at pins, SRAM drivers, 65 leaf drivers moved on run 011 placement; clock pins over 60 ps at SS 0 (was 38), worst 57.8 ps estimate"
+012c-top-limit-place,2026-12-23,top,place,,,,,,89877,,,01b4c78,"tile views with 60 ps input limit from run 011 floorplan: 4129 buffers on 3658 slew misses; tree 10 clock pins over 60 ps (cluster 88 um wide)"
+012d-top-split-cts,2026-12-23,top,cts,0.0,,10.0,,,,,5778,a26c2f8,"leaf nets split over 40 um; worst clock pin 31.1 ps at SS estimate"
+012e-top-split-grt,2026-12-23,top,grt,-78.6,-533.0,10.0,0,,90781,,7681,a26c2f8,"17.26% usage; 230 slew buffers; clock-gate enables on global-route estimate; not routed"
