@@ -62,6 +62,12 @@ Note the following limits of the views:
 - The top's Liberty views contain SRAM arcs from a typical-only model, under
   a 10% derate at the slow and fast corners, so the manifest marks all three
   as estimates.
+- Each Liberty view gives scalar setup and hold times, taken at a 60 ps
+  transition on every input but the clocks, and carries ``max_transition``
+  60 ps on those inputs at every corner. The parent must drive each input
+  within that transition. The setup times hold for any transition up to it,
+  and a faster edge can need up to one input buffer's slew delay more hold
+  (15 ps on the tile's ``rst_n`` at the fast corner).
 - The top's Liberty is written in the functional mode, where ``scan_en`` and
   ``scan_in`` are held at 0, so it has no timing arcs on those pins. Shift is
   timed on the netlist with the shift SDC.

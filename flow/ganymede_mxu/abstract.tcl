@@ -20,5 +20,16 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(TOP_VIEWS_DIR)
-write_timing_model -library_name ganymede_mxu_$corner $::env(TOP_VIEWS_DIR)/ganymede_mxu_$corner.lib
+
+# Scalar setup and hold arcs, taken at the input transition that the view
+# then allows as its limit, as in the tile's views
+set input_slew $::env(TOP_INPUT_SLEW)
+set_input_transition $input_slew [delete_from_list [all_inputs] [get_ports {clk hclk}]]
+
+set view $::env(TOP_VIEWS_DIR)/ganymede_mxu_$corner.lib
+write_timing_model -library_name ganymede_mxu_$corner $view
+
+source [file join [file dirname [info script]] .. view_input_limit.tcl]
+limit_view_inputs $view $input_slew {clk hclk}
+
 write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEWS_DIR)/ganymede_mxu.lef

@@ -28,6 +28,10 @@ export VERILOG_FILES     ?= $(addprefix $(PROJECT_DIR)/rtl/, \
                               mxu_ahb_regs.sv \
                               ganymede_mxu.sv)
 export TOP_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Largest transition, in ps at every corner, that the top's views allow on
+# each input but the clocks (abstract.tcl)
+export TOP_INPUT_SLEW     = 60
 export SDC_FILE          ?= $(TOP_FLOW_DIR)/flow.sdc
 
 # The tile is a hardened block, so synthesis sees only its Liberty view. The

@@ -46,26 +46,7 @@ set_input_transition $input_slew [delete_from_list [all_inputs] [get_ports clk]]
 set view $::env(TILE_ABSTRACT_DIR)/mxu_tile_$corner.lib
 write_timing_model -library_name mxu_tile_$corner $view
 
-set handle [open $view]
-set lines [split [read $handle] "\n"]
-close $handle
-set edited {}
-set group ""
-set limited 0
-foreach line $lines {
-  regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind group
-  lappend edited $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
-    lappend edited "${indent}max_transition : $input_slew;"
-    incr limited
-  }
-}
-if {$limited == 0} {
-  error "abstract: no input pin found in $view"
-}
-set handle [open $view w]
-puts -nonewline $handle [join $edited "\n"]
-close $handle
-puts "abstract: max_transition $input_slew ps on $limited input pins and buses of $view"
+source [file join [file dirname [info script]] .. view_input_limit.tcl]
+limit_view_inputs $view $input_slew {clk}
 
 write_abstract_lef -bloat_occupied_layers $::env(TILE_ABSTRACT_DIR)/mxu_tile.lef
