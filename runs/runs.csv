@@ -19,3 +19,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 012c-top-limit-place,2026-12-23,top,place,,,,,,89877,,,01b4c78,"tile views with 60 ps input limit from run 011 floorplan: 4129 buffers on 3658 slew misses; tree 10 clock pins over 60 ps (cluster 88 um wide)"
 012d-top-split-cts,2026-12-23,top,cts,0.0,,10.0,,,,,5778,a26c2f8,"leaf nets split over 40 um; worst clock pin 31.1 ps at SS estimate"
 012e-top-split-grt,2026-12-23,top,grt,-78.6,-533.0,10.0,0,,90781,,7681,a26c2f8,"17.26% usage; 230 slew buffers; clock-gate enables on global-route estimate; not routed"
+013-make-signoff-grt,2026-12-23,top,grt,-63.3,-439.2,10.0,0,,90773,,7402,613b3c8,"clean make signoff; 287 slew buffers; clock-gate enables on the global-route estimate"
+013-make-signoff,2026-12-23,both,signoff,-52.9,-2595.1,-9.8,0,0,90773,53035,7402,613b3c8,"tile SIGNOFF PASS (record and release); top routed 40 min 0 violations, routed repair stopped (2440 router violations at pass 12); top SIGNOFF FAIL on the stale clocks row, slack and electrical open; clock slew met; window 81.8/65.9 ps"
