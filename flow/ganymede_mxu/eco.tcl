@@ -15,14 +15,17 @@ set_thread_count $::env(NUM_CORES)
 # =============================================================================
 
 # The repair sees placement estimates on the nets that it changes, and the
-# router then takes them round the wires that stay. The margins cover that
-# difference, which the stage prints as the change from "repaired" to
-# "routed" on the same endpoints. On run 009 hold fell by 30 ps and setup by
-# 10 ps from repaired to routed.
-set setup_margin  20
-set hold_margin   35
-set slew_margin   20
-set cap_margin    10
+# router then takes them round the wires that stay. On run 009 hold fell by
+# 30 ps and setup by 10 ps from repaired to routed on such endpoints, which
+# the stage prints as the change from "repaired" to "routed". An endpoint
+# whose nets all keep their wires changes only by its neighbours' coupling,
+# so it gets the small margin. A 35 ps margin on every endpoint put 6,290
+# hold buffers into run 015's route.
+set setup_margin        20
+set hold_margin         10
+set changed_hold_margin 35
+set slew_margin         20
+set cap_margin          10
 
 # =============================================================================
 # Parasitics and constraints
@@ -163,22 +166,73 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
-# Endpoints that the hold repair leaves (RSZ-0064) get one delay buffer ahead
-# of the pin, where setup leaves room for it. The endpoints are listed before
-# any edit, because the next path search frees the paths of the last one.
-set hold_cell   BUFx2_ASAP7_75t_R
-set hold_buffer 0
-foreach round {1 2 3} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} {
-      lappend ends [list [get_full_name $pin] [get_property $path slack]]
+# =============================================================================
+# Hold margin behind changed nets
+# =============================================================================
+
+# A net is changed when one of its cells is new or resized or its pins
+# differ from the routed database. An endpoint whose shortest path runs
+# through such a net gets delay buffers ahead of its pin until it reaches
+# the larger margin, where setup leaves room. This also mends endpoints that
+# the hold repair leaves (RSZ-0064). The endpoints are listed before any
+# edit, because the next path search frees the paths of the last one.
+proc changed_nets {} {
+  global block cells_before pins_before
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 1] eq [footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
     }
   }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && [dict exists $pins_before $name]
+        && [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+set hold_cell   BUFx2_ASAP7_75t_R
+set hold_buffer 0
+foreach round {1 2 3 4 5} {
+  set changed [changed_nets]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $changed_hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set behind_change [expr {$slack < $hold_margin}]
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [dict exists $changed [$db_net getName]]} {
+          set behind_change 1
+        }
+      }
+    }
+    if {$behind_change} {
+      lappend ends [list [get_full_name $pin] $slack]
+    }
+  }
+  puts "eco: round $round, [llength $ends] endpoints under their hold margin"
   if {[llength $ends] == 0} {
     break
   }
+  set added 0
   foreach end $ends {
     lassign $end pin_name hold
     set pin [get_pins $pin_name]
@@ -190,6 +244,10 @@ foreach round {1 2 3} {
     insert_buffer -buffer_cell $hold_cell -load_pins $pin \
       -buffer_name eco_hold_$hold_buffer -net_name eco_hold_net_$hold_buffer
     incr hold_buffer
+    incr added
+  }
+  if {$added == 0} {
+    break
   }
 }
 puts "eco: $hold_buffer hold buffers at endpoints"
