@@ -280,13 +280,13 @@ check_placement -verbose
 puts "eco: [llength $moved] cells new or resized, flavour swaps not counted"
 
 # =============================================================================
-# Wires of changed nets
+# Guides of changed nets
 # =============================================================================
 
-# A net loses its wire when one of its cells is new, resized or moved, or its
-# pins changed. Every other wire stays as routed, also at a flavour swap. In
-# run 014 the repair changed 8,959 cells, most of them by flavour alone, and
-# their 16,239 nets were all routed again.
+# A net is routed again globally when one of its cells is new, resized or
+# moved, or its pins changed. Every other net keeps its guide, also at a
+# flavour swap. In run 014 the repair changed 8,959 cells, most of them by
+# flavour alone, and all their 16,239 nets were given new guides.
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -315,20 +315,12 @@ dict for {name net} $dirty {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $dirty] nets to route"
+puts "eco: [dict size $dirty] nets with new guides"
 
 # Without -allow_congestion an overflow after the incremental route makes the
 # global router destroy the wires of every net through the overflowed gcells
 # and route them again, so the detailed router would face them as well.
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
-
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr kept
-  }
-}
-puts "eco: $kept nets keep their wires"
 
 write_db $results/5_4_eco_placed.odb
 
@@ -336,36 +328,34 @@ write_db $results/5_4_eco_placed.odb
 # Detailed route
 # =============================================================================
 
-# The router takes every net that still has a wire as routed, and its first
-# iterations route only the others. A pin without an access point (DRT-1231)
-# on a net that kept its wire is cleared by routing that net too.
-set log_file $::env(LOG_DIR)/$::env(ECO_LOG_STEM).log
-set drc_file $reports/5_4_eco_drc.rpt
-foreach attempt {1 2 3} {
-  set failed [catch {
-    detailed_route -output_drc $drc_file -droute_end_iter 20 -verbose 1
-  } message]
-  if {!$failed} {
-    break
+# The detailed router assigns tracks to every net's guides and routes them
+# all, whether or not a net kept its wire. On run 015's repair, with 1,369
+# nets to route, its first pass took as long and left as many violations
+# (13,208) as the route stage's own (12,853), and a kept wire stopped it
+# once on a pin without an access point (DRT-1231). Every signal wire is
+# therefore cleared, and the nets are routed from their guides with the
+# route stage's arguments.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
-    error "eco: detailed route stopped: $message"
-  }
-  set cleared 0
-  foreach line [split [exec grep -a "DRT-1231" $log_file] \n] {
-    if {[regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
-      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if {$cleared == 0} {
-    error "eco: DRT-1231 on nets without wires"
-  }
-  puts "eco: $cleared more nets to route after DRT-1231"
 }
+puts "eco: $cleared more nets cleared, every net routed from its guides"
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+set drc_file $reports/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1 {*}$route_args
 
 set violations [llength [regexp -all -inline {violation type} [exec cat $drc_file]]]
 puts "eco: $violations router violations"

@@ -60,7 +60,7 @@ top-eco:
 top-eco-route:
 	$(TOP_ORFS) run ECO_DESIGN=5_3_fillcell ECO_SPEF=5_4_eco_before \
 	    RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before
-	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run ECO_LOG_STEM=5_4_eco \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The flavour swaps need no route, so they follow from the routed repair. A
