@@ -2,9 +2,10 @@
 # eco_vt.tcl  Flavour swaps on the routed repair
 # =============================================================================
 
-# The LVT and RVT cells of the kit share one layout, so a swap between them
+# The kit's flavours of one cell share one layout, so a swap between them
 # leaves every wire valid and needs no further route. This step takes the
-# setup misses that the route leaves on RVT cells, the clock gates above all.
+# setup misses that the route leaves on RVT cells, the clock gates above all,
+# and then the hold misses, by slower flavours on their paths.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_routed.odb 5_4_eco_routed.sdc
@@ -98,6 +99,86 @@ foreach round {1 2 3} {
   }
 }
 puts "eco_vt: $swapped cells swapped"
+
+# =============================================================================
+# Swaps on hold paths under the floor
+# =============================================================================
+
+# The routed repair keeps a 10 ps hold margin on endpoints whose nets it does
+# not change, and the route from guides then moved some of them by up to
+# 11 ps (run 016). A cell on such a path takes its slower flavour where the
+# setup slack through it stays above the floor. The capture register keeps
+# its own flavour, since that sets its hold time.
+set setup_floor 10
+
+proc slower_twin {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]
+      || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    if {[get_lib_cells -quiet */$twin] ne ""} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+proc setup_through {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+# A slower register also holds its own inputs longer.
+proc hold_at {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne ""} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set slowed 0
+foreach round {1 2 3 4} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        dict set cells [get_full_name $inst] [get_property $inst ref_name]
+      }
+    }
+  }
+
+  set changed 0
+  dict for {name master} $cells {
+    set twin [slower_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    set hold_before [hold_at $name]
+    replace_cell $name $twin
+    set setup_after [setup_through $name]
+    set hold_after  [hold_at $name]
+    if {$setup_after < $setup_floor || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+      replace_cell $name $master
+      puts [format "eco_vt: %s kept %s, setup would fall to %.2f ps, hold at its pins to %.2f ps" \
+              $name $master $setup_after $hold_after]
+      continue
+    }
+    puts "eco_vt: $name $master to $twin"
+    incr changed
+  }
+  incr slowed $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco_vt: $slowed cells slowed for hold"
 
 report_state after
 
