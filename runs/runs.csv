@@ -30,3 +30,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 015-top-grt,2026-12-23,top,grt,0.0,0.0,10.0,0,,,,6231,8521e43,"run 014 tree, layers by resistance: M7 3.65%; 155 slew buffers; -41.2 ps on 151 before repair (same as trial 014ra)"
 015-top-route,2026-12-24,top,route,-88.1,,-5.4,0,0,,,6231,8521e43,"detailed route 46 min 0 violations; extraction: rank A into tile 1 in_base -88.1 ps, 25 tile-input slew misses; routed repair 6290 hold buffers at 35 ps margin, 12116 nets, route began at 25491 violations"
 015-rankb-place,2026-12-24,top,place,-146.6,-4100.7,19.8,,,90556,49473,,1012645,"rank B RTL placed (ideal clocks): banks to tiles +116.3 to +421.9 ps; worst port rank into rank A before timing repair"
+016-tile,2026-12-24,tile,signoff,23.3,0.0,11.5,0,0,,,,abf7dcf,"make signoff from a clean checkout; netlist as run 009; SIGNOFF PASS (28) and --release PASS"
+016-top-place,2026-12-24,top,place,-115.0,,,,,90556,49473,,abf7dcf,"rank B; 5102 slew buffers; ideal clocks after detailed placement"
+016-top-cts,2026-12-24,top,cts,-93.4,-1157.6,10.0,,,,,6101,abf7dcf,"balance target fixed at 649.1 ps, 4 passes, 736 chain buffers; worst the rank gate enable"
+016-top-grt,2026-12-24,top,grt,-9.3,-9.3,10.0,0,,91594,58693,6997,abf7dcf,"20.04% usage, M7 0.99%; 113 slew buffers; one endpoint (checker sample counter)"
+016-top-route,2026-12-24,top,route,-9.4,,-28.3,0,0,,,6997,abf7dcf,"detailed route 55 min 0 violations; extraction: broadcast met, 3 slew misses, hold at a 256x32 SRAM write data pin"
+016-top-eco,2026-12-24,top,eco,11.3,0.0,6.2,0,0,91648,59321,7297,ea6fe2c,"routed repair (10/35 ps hold margins, 637 cells, 1083 new guides, route from guides 61 min 0 violations) then 7 flip-flops to RVT for hold (-0.97 to +6.15 ps)"
+016-make-signoff,2026-12-24,both,signoff,11.3,0.0,6.2,0,0,91648,59321,7297,ea6fe2c,"tile SIGNOFF PASS (and --release); top SIGNOFF PASS (29, --record, pending rows removed in fa28688); flat timing, scan shift, four-state, port-to-tap PASS; clock window 115.5/96.0 ps missed"
