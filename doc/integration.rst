@@ -138,19 +138,19 @@ Port      Functional          Shift            Entry
 Each level builds its own tree. The top's ``clk`` enters above the middle of the
 array, and a buffered binary trunk along the spine's centre line reaches eight
 column taps through equal wire and six buffers. Each tap drives the two tiles of
-its column, which are reached about 225 ps (slow) before the top's registers
+its column, which are reached about 195 ps (slow) before the top's registers
 because each tile has its own tree behind its pin, and the top's registers and
 SRAMs through short trees of at most 64 registers. The insertion delays from
-the clock port are given below, from the clock report of the routed top (011, nominal latencies without
-derate).
+the clock port are given below, from the clock report of the routed top
+(016, nominal latencies without derate).
 
 ========  ======  ========  ==================  ==================
 Clock     Corner  Mean      Top registers       Tiles' clock pins
 ========  ======  ========  ==================  ==================
-``clk``   slow    594.1 ps  573.2 to 619.0 ps   366.8 to 391.8 ps
-``clk``   fast    371.2 ps  356.5 to 397.6 ps   241.3 to 259.3 ps
-``hclk``  slow    421.5 ps  405.1 to 430.9 ps
-``hclk``  fast    276.3 ps  259.1 to 285.5 ps
+``clk``   slow    629.3 ps  596.9 to 696.3 ps   396.5 to 471.9 ps
+``clk``   fast    403.8 ps  378.9 to 464.9 ps   260.9 to 327.5 ps
+``hclk``  slow    374.2 ps  360.3 to 384.6 ps
+``hclk``  fast    238.5 ps  229.9 to 248.4 ps
 ========  ======  ========  ==================  ==================
 
 The tile adds its own insertion delay of 219.8 ps (slow), 161.1 ps (typ) and
@@ -304,14 +304,14 @@ compute the drop again.
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add. The shares and the drops at the typical corner (0.70 V) are given
-below, the tile's from run 009 and the top's from run 011.
+below, both from run 016.
 
 ======  =====  =================  ==============================================
 Level   Share  Drop               Place
 ======  =====  =================  ==============================================
-tile    0.5%   0.45% (3.2 mV)     tile sign-off (009), met
-top     2.5%   2.17% (15.2 mV)    VDD, sign-off (011), met
-top     2.5%   2.01% (14.1 mV)    VSS, sign-off (011), met
+tile    0.5%   0.45% (3.2 mV)     tile sign-off (016), met
+top     2.5%   1.37% (9.6 mV)     VDD, sign-off (016), met
+top     2.5%   1.44% (10.0 mV)    VSS, sign-off (016), met
 ======  =====  =================  ==============================================
 
 The top's grid joins only adjacent layers, with M7 straps under the M8 and M9
@@ -323,7 +323,7 @@ read 5.38% and 5.05%, peaking at the 256x32 SRAMs.
 
 The power of one block at the typical corner over the testbench's workload run
 (back-to-back 32-beat loops at full rate, 384 MACs a cycle, 2,110 ns) is given
-below (011).
+below (016).
 
 ===================================  ========  ==============================
 Part                                 Power     Basis
@@ -332,9 +332,9 @@ Part                                 Power     Basis
                                                own workload run
 six SRAMs                            14.0 mW   3.0 mW a 256x128, 1.0 mW a
                                                256x32, assumed
-top's own cells                      57.3 mW   of which 9.6 mW in the clock
-                                               tree and 0.8 mW leakage
-total                                226.8 mW
+top's own cells                      69.8 mW   the total less the two rows
+                                               above
+total                                239.3 mW  sign-off (016)
 ===================================  ========  ==============================
 
 Eight blocks draw about 1.8 W. The activity comes from a simulation without cell
@@ -395,19 +395,10 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 011, the flow files of commit e4993eb) ended
-SIGNOFF OPEN, and each miss stands in signoff/pending. Its misses were as
-follows (011).
-
-=======================  ===========================  ===================================
-Check                    Figure                       Where
-=======================  ===========================  ===================================
-setup, func, slow        -15.3 ps on 3 endpoints      checker head taps
-hold, func, fast         -5.1 ps on 3 endpoints       write data into a 256x32 SRAM
-slew, func, slow         141 pins over 0.32 ns        the checker's capture lines
-clock slew, typ          115.6 ps against 60 ps       leaves of the east pair rank
-=======================  ===========================  ===================================
-
-IR drop, DRC, LVS, equivalence and every other check of that run pass. The
-routed repair stage (``make top-eco``) was not run on that build, and the tile
-was not rebuilt.
+The top's latest sign-off (run 016, the build of commit abf7dcf with its last
+stages from ea6fe2c) ended SIGNOFF PASS, with 29 checks passed: setup +11.3 ps
+at SS, hold +6.2 ps at FF, slew, capacitance, DRC, LVS, IR drop and
+equivalence included. The tile's ended SIGNOFF PASS as well. One target of the
+specification that the project checks itself is missed, the window of the
+``clk`` registers of both levels (115.5 ps at the slow corner and 96.0 ps at
+the fast one, against 60 and 45 ps), and it stands in signoff/pending.

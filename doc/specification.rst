@@ -956,9 +956,10 @@ which the top's repair keeps on every net into a tile, mostly with a buffer
 near the tile's pins. The setup times then bound every transition up to the
 limit (``rst_n`` 163.3 ps at the slow corner, 141.7 ps with no transition).
 The hold times are up to one input buffer's slew delay short for a faster
-edge (15 ps on ``rst_n`` at the fast corner), which the top's 35 ps hold
-margin in its routed repair covers. Sign-off judges the same limit on the tile
-pins, and flat timing times the tiles' own netlists.
+edge (15 ps on ``rst_n`` at the fast corner). The top's routed repair keeps
+its 35 ps hold margin only behind the nets that it changes and 10 ps
+elsewhere, so these inputs are judged by flat timing, which times the tiles'
+own netlists. Sign-off judges the same limit on the tile pins.
 
 11.3 Ports
 ~~~~~~~~~~

@@ -7,7 +7,7 @@ product) sit under a top (`ganymede_mxu`) that holds the sequencer, the result
 merge, the checker with six SRAMs and a 32-bit AHB-Lite control port on an
 asynchronous 400 MHz clock. The array performs 384 MACs per cycle.
 
-![Routed top: two rows of eight tiles about the spine, with the SRAM bay at the east end](runs/013-top-routed.png)
+![Routed top (run 016): two rows of eight tiles about the spine, rank A and the two banks of rank B in red, the SRAM bay at the east end](runs/016-top-routed.png)
 
 The specification is in doc/specification.rst, the ports and registers in
 doc/interface.rst, notes for chip integration in doc/integration.rst and the
@@ -15,32 +15,27 @@ plan review in doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. The tile `mxu_tile` is signed off: its
-whole `signoff run` gave SIGNOFF PASS in runs/005 and again in the whole
-`make signoff` of runs/013 (commit 613b3c8, netlist identical to run 009's),
-with a `--record` run and a `--release` run on the same build, both PASS.
+The tile `mxu_tile` is signed off. Its whole `signoff run` gave SIGNOFF PASS
+in runs/005, 013 and 016; in run 016 (a `make signoff` from a clean checkout
+of abf7dcf, netlist identical to run 009's) the run inside `make signoff` and
+a `--release` run on the same build both gave SIGNOFF PASS.
 
-The top is not signed off. Its last sign-off run is run 013's, a `make
-signoff` from a clean checkout of 613b3c8 (see runs/013): slack (-52.9 ps
-setup, -9.8 ps hold) and the tiles' input slew (483 pins over 60 ps) are open
-in signoff/pending, and every other check passes, DRC, IR drop, LVS and
-equivalence included. Release 1.0 is not tagged.
+The top `ganymede_mxu` gave SIGNOFF PASS (29 checks passed) in run 016, on
+the build of one `make signoff` from a clean checkout of abf7dcf, with the RTL
+that carries rank B (the plan's reserve port-to-tap edge, specification
+sections 2.4 and 3.1). The routed repair of that build left one hold miss of
+-0.97 ps, so the chain was stopped and continued by hand from the step after
+the repair, with flavour swaps for hold (commit ea6fe2c, runs/016). Setup
+(+11.3 ps at SS), hold (+6.2 ps at FF), slew, capacitance, DRC, LVS, IR drop
+and equivalence pass at sign-off, and flat timing passes in both modes at both
+corners.
 
-Runs 014 and 015 followed, neither signed off. Run 014 (a `make signoff` of
-2585099, stopped in the routed repair) estimated wires with values fitted to a
-routed extraction and kept a 20% slew margin: the routed extraction then read
-55 tile-input slew misses instead of 483. Run 015 took run 014's tree through
-a global route that assigns layers by resistance: the global route met setup,
-but the routed extraction read rank A's broadcast into the tiles 88.1 ps short.
-That broadcast missed in the routed extraction of three runs in a row, each
-with a different fix of its wires, so the RTL now takes the plan's reserve
-port-to-tap edge: a second broadcast rank, rank B, in two banks, one for
-each half of the array (specification sections 2.4 and 3.1, review rows 55
-to 67). It adds one cycle to each latency; results follow a loop's last beat
-by 11 cycles. The RTL with rank B passes the top bench (14 of 14) and has
-been placed, but no run has taken it to sign-off: the figures below that name
-runs 013 to 015 come from the RTL before rank B (commit 613b3c8 and the flow
-commits named).
+Both levels are therefore signed off by `signoff`. One target of the
+specification that the project checks with its own script is missed: the
+window of the `clk` registers of both levels (115.5 ps slow and 96.0 ps fast,
+against 60 and 45 ps), which stays in signoff/pending, so `make signoff` ends
+with a failing check. Release 1.0 is not tagged: its `make signoff` from a
+clean checkout of the release commit has not run.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -49,7 +44,7 @@ commit of each figure.
 |---|---|---|---|---|
 | Throughput (`bench_macs_per_cycle`) | at least 384 | 384.00 | top bench, test=workload (RTL) | 8f2584c |
 | Loops per completed check (`bench_loops_per_check`) | at most 10 | 8.25 | top bench, test=check_rate (RTL) | 8f2584c |
-| Tile sign-off (`signoff run signoff/mxu_tile.toml`) | SIGNOFF PASS | SIGNOFF PASS | runs/005 | 58b1611 |
+| Tile sign-off (`signoff run signoff/mxu_tile.toml`) | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | runs/016 (first in runs/005) | abf7dcf (58b1611) |
 | Tile setup slack, sign-off, slow corner | at least 0 | +23.3 ps | runs/005 | 58b1611 |
 | Tile hold slack, sign-off, fast corner | at least 0 | +11.5 ps | runs/005 | 58b1611 |
 | Tile static IR drop | 0.5% | 0.45% (VDD) | runs/005 | 58b1611 |
@@ -59,55 +54,55 @@ commit of each figure.
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
 | Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -47.9 ps (114 um spine, ranks held) | runs/006, runs/007 | 8f2584c, dcbe50a |
-| Top setup and hold after the tree | at least 0 | +0.1 ps, hold met (6,337 buffers) | runs/013 | 613b3c8 |
-| Top global-route overflow | 0 | 0 (17.27% usage) | runs/013 | 613b3c8 |
-| Top setup after global route | at least 0 | -63.3 ps on 13 endpoints (clock-gate enables, global-route estimate), hold met (1,065 more buffers) | runs/013 | 613b3c8 |
-| Top setup after global route, layers by resistance | at least 0 | met after repair (-41.2 ps before), 186 hold buffers, M7 at 3.65% of its tracks (run 014: -66.3 ps, 0.28%) | runs/015 | 8521e43 |
-| Top setup on the routed extraction, before the routed repair | at least 0 | -88.1 ps (rank A into tile 1's `in_base`); run 014: -69.7 ps | runs/015, runs/014 | 8521e43, 2585099 |
-| Tile-input slew on the routed extraction, before the routed repair | 0 pins over 60 ps | 25 pins (run 015), 55 (run 014), 483 (run 013) | runs/015, runs/014 | 8521e43, 2585099 |
-| SLVT share per level | at most 25% | PASS on the final netlists (53,035 top cells) | `make final-slvt-tile final-slvt-top`, runs/013 | 613b3c8 |
+| Top setup and hold after the tree | at least 0 | -93.4 ps on 22 endpoints (the rank gate's enable, met after global route), hold met (6,101 buffers) | runs/016 | abf7dcf |
+| Top global-route overflow | 0 | 0 (20.04% usage, M7 0.99%) | runs/016 | abf7dcf |
+| Top setup after global route | at least 0 | -9.3 ps on one endpoint (the checker's sample counter), hold met (896 more buffers) | runs/016 | abf7dcf |
+| Top setup on the routed extraction, before the routed repair | at least 0 | -9.4 ps (the checker's sample counter), hold -28.3 ps (a 256x32 SRAM's write data); before rank B -88.1 ps (run 015) | runs/016 | abf7dcf |
+| Slew on the routed extraction, before the routed repair | 0 pins over their limits | 3 pins (runs 015, 014 and 013: 25, 55 and 483 tile inputs) | runs/016 | abf7dcf |
+| SLVT share per level | at most 25% | PASS on the final netlists (59,321 top cells) | `make final-slvt-tile final-slvt-top`, runs/016 | ea6fe2c |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
-| Port to tap latency | at most 5 cycles | 4 edges for every tile and port, routed netlists of the RTL before rank B; with rank B the plan gives 5, not yet measured on a netlist | `make port-to-tap`, runs/013 | 613b3c8 |
+| Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/016 | ea6fe2c |
 | Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Whole `make signoff` from a clean checkout | both levels to GDS, every check | 3 h 32 min: both levels to GDS and views, both sign-off runs, every project check | runs/009 | 3c2b4a1 |
-| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/009 | 3c2b4a1 |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF FAIL on a stale clocks row (removed), slack and electrical open; the other 26 checks pass (recorded in runs/signoff.csv) | runs/013 | 613b3c8 |
-| Top setup slack, sign-off, func SS | at least 0 | -52.9 ps on 168 endpoints (rank A into the tiles' input lines), no routed repair | runs/013 | 613b3c8 |
-| Top hold slack, sign-off, FF | at least 0 | -9.8 ps on 16 endpoints (sequencer scan inputs) | runs/013 | 613b3c8 |
-| Top static IR drop | 2.5% | sign-off PASS; the flow reads 2.14% VDD and 1.72% VSS from the bump map | runs/013 | 613b3c8 |
-| Top detailed-route violations | 0 | 0 (40 min, 10 threads); the routed repair stage did not converge (2,440 after twelve passes) | runs/013 | 613b3c8 |
-| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/013 | 613b3c8 |
-| Top DRC | pass | pass (2,117 s) | runs/013 | 613b3c8 |
-| Top power, workload | | 231.6 mW (SRAM power an estimate) | runs/013 | 613b3c8 |
-| Scan shift on the routed netlists | every chain | 10 chains, 30,610 flip-flops, 3,576 cycles in both clock orders: PASS; tile 2 chains PASS | runs/013 | 613b3c8 |
-| Flat timing, routed netlists with SPEF | setup and hold met | func slow -52.7 ps on 241 endpoints, hold -9.8 ps at FF, as the top's own run (run 011: -118.5 ps against the top's -6.7 ps); shift met at SS, no register unclocked | runs/013 | 613b3c8 |
-| Top clock, `clk` registers, slow | mean at most 700 ps | 581.8 to 654.7 ps, mean 616.3 ps | `make clock-report-top`, runs/013 | 613b3c8 |
-| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 81.8 ps slow, 65.9 ps fast (miss; run 011: 59.1 and 50.2) | `make clock-targets`, runs/013 | 613b3c8 |
-| Top clock-pin slew, TT | at most 60 ps | met on every clock pin (run 011: 115.6 ps on 34 pins) | runs/013 | 613b3c8 |
-| Top hold buffers | | 7,402 (run 011: 8,191) | runs/013 | 613b3c8 |
-| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | 483 pins over, up to 0.66 ns on tile inputs (run 011, without the tile limit: 1.08 ns on 141 pins) | runs/013 | 613b3c8 |
-| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/013 | 613b3c8 |
+| Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 016: tile to sign-off and top to its routed repair in 3 h 20 min, then the rest by hand from the step after the repair (51 min) and the top's sign-off run (45 min 53 s); run 009: 3 h 32 min uninterrupted | runs/016, runs/009 | abf7dcf and ea6fe2c, 3c2b4a1 |
+| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/016 | abf7dcf |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run 013: SIGNOFF FAIL, slack and electrical open) | runs/016 | ea6fe2c |
+| Top setup slack, sign-off, func SS | at least 0 | +11.3 ps (run 013: -52.9 ps on 168 endpoints, rank A into the tiles) | runs/016 | ea6fe2c |
+| Top hold slack, sign-off, FF | at least 0 | +6.2 ps (run 013: -9.8 ps) | runs/016 | ea6fe2c |
+| Top static IR drop | 2.5% | sign-off 1.37% VDD, 1.44% VSS; the flow reads 1.50% and 1.57% from the bump map | runs/016 | ea6fe2c |
+| Top detailed-route violations | 0 | 0 (55 min, 10 threads); the routed repair's route from guides 0 (61 min) | runs/016 | abf7dcf |
+| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/016 | ea6fe2c |
+| Top DRC | pass | pass (2,746 s) | runs/016 | ea6fe2c |
+| Top power, workload | | 239.3 mW (SRAM power an estimate) | runs/016 | ea6fe2c |
+| Scan shift on the routed netlists | every chain | 10 chains, 31,660 flip-flops, 4,626 cycles in both clock orders: PASS; tile 2 chains PASS | runs/016 | ea6fe2c |
+| Flat timing, routed netlists with SPEF | setup and hold met | met in both modes at both corners: func setup +11.3 ps at SS, hold +2.6 ps at FF; no register unclocked | runs/016 | ea6fe2c |
+| Top clock, `clk` registers, slow | mean at most 700 ps | 596.9 to 696.3 ps, mean 629.3 ps | `make clock-report-top`, runs/016 | ea6fe2c |
+| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 115.5 ps slow, 96.0 ps fast (miss; run 013: 81.8 and 65.9) | `make clock-targets`, runs/016 | ea6fe2c |
+| Top clock-pin slew, TT | at most 60 ps | met on every clock pin (sign-off clocks PASS) | runs/016 | ea6fe2c |
+| Top hold buffers | | 7,297: 6,101 after the tree, 896 at global route, 300 in the routed repair (run 013: 7,402) | runs/016 | ea6fe2c |
+| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | met (sign-off electrical PASS; run 013: 483 pins over) | runs/016 | ea6fe2c |
+| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/016 | ea6fe2c |
 
 Known weaknesses:
-- Rank B (the plan's reserve edge) is in the RTL and benched, but has not been
-  through the flow to sign-off; the last routed runs are of the RTL before it.
-- The routed repair takes its 35 ps hold margin on every endpoint, also on
-  those whose nets it does not touch: on run 015's route it inserted 6,290
-  hold buffers and 12,116 nets lost their wires (runs/015). The margin is
-  meant for the nets that it changes.
-- The routed repair has not converged on a run since run 009: run 013's route
-  stalled near 2,440 violations, run 014's was stopped, and run 015's began
-  with 25,491 (runs/013 to 015). It can also stop on DRT-1231 and start again.
+- No uninterrupted `make signoff` has run on the final commits: run 016's
+  chain was stopped after the routed repair and continued by hand with the
+  flavour swaps for hold (runs/016). The next release run repeats it from a
+  clean checkout.
+- The routed repair routes every net again from its guides, 61 minutes at
+  10 threads, because the router assigns tracks to every guide whether or
+  not a net kept its wire (runs/016). The new route moved the hold of
+  endpoints that the repair did not touch by up to 11 ps, more than their
+  10 ps margin; flavour swaps after the repair mended the one miss
+  (-0.97 ps).
 - The global route's estimate read rank A's broadcast as met in run 015 where
   the routed extraction read -88.1 ps: it is no judge of the last 100 ps on
   the spine's long nets.
-- The clock window grew to 81.8 ps slow and 65.9 ps fast (runs/013): leaf nets
-  are split and their drivers moved after the tree builder balanced them, and
-  the taps are balanced only between branches. The balance now keeps a fixed
-  target and puts its chains beside each branch (runs/014, trial c4), not yet
-  measured on a routed run.
+- The clock window is 115.5 ps slow and 96.0 ps fast (runs/016; run 013:
+  81.8 and 65.9). The latest registers hang below two leaf drivers of tap 6
+  whose inputs arrive 40 to 58 ps after their neighbours', with three buffer
+  levels that the tree builder added below them after the balance, and the
+  tiles' clock pins spread 75.4 ps.
 - The delay chains that balance the taps hang on the tap nets, up to 30 chain
   heads on one tap, which raised every branch by about 30 ps (runs/010).
 - The global-route estimate reads clock arrivals on long clock nets 136 to
@@ -148,17 +143,16 @@ each with a failing case.
 Closed in runs/013: clock-pin slew at every pin, flat timing that agrees with
 the top's own run, the tile's `--record` and `--release` sign-off runs.
 
-Done in runs/014 and 015, not yet signed off: wire estimates fitted to the routed extraction at
-every stage of the top (routed tile-input slew misses 483 to 55 and 25),
-resistance-aware layer assignment (global route met setup), a routed repair
-that keeps the wires of flavour swaps, a clock balance whose target no longer
-rises from pass to pass.
+Closed in runs/016: rank B through the whole flow (the broadcast met on the
+routed extraction, five edges from port to tap), a routed repair that
+converges (10 ps hold margin, 35 ps behind changed nets, route from guides, 0
+violations) with flavour swaps for hold after it, the top's setup, hold and
+slew at sign-off, flat timing in both modes at both corners, and the tile's
+`--release` run again.
 
-Open: the top's misses in signoff/pending (setup -52.9 ps, hold -9.8 ps at
-FF, the tiles' input slew, all from run 013), rank B through the whole flow
-and sign-off, the clock window at both corners, the routed repair's hold
-margin on untouched endpoints and a routed repair that converges, so a `make
-signoff` that finishes, the top's `--release` run, and release 1.0.
+Open: the clock window of both levels (signoff/pending), an uninterrupted
+`make signoff` of the final commit, the top's `--release` run, and release
+1.0.
 
 ## Tools
 
@@ -178,7 +172,9 @@ kit and its fakeram views come from the flow's platform folder.
 - `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`
   and `top-views` do the same for the top, from the tile's views (10 threads,
   `TOP_NUM_CORES`). `top-eco` repairs the routed database against its
-  extraction and routes only the changed nets.
+  extraction, gives the changed nets new guides, routes every net again from
+  its guides, and then swaps flavours for setup and hold, which needs no
+  route.
 - `make signoff` builds both levels to GDS and views, then runs `signoff run`
   on the tile and the top and the project's checks; thread counts are pinned
   (tile flow 8, top flow and routed repair 10, sign-off 8 jobs, the tile's
