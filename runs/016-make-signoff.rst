@@ -159,8 +159,15 @@ those of the result merge's pair 1 and of the checker (715 to 731 ps in the
 probe), below tap 6's leaf drivers 6_2 and 6_3. Their inputs arrive at 619
 and 620 ps, 40 to 58 ps after those of 6_0 and 6_1, and the tree builder put
 three more buffer levels below them after the balance had set the branches'
-chains. The tiles' clock pins spread 75.4 ps (run 013: 44.1 ps). The item
-stays in signoff/pending with these figures.
+chains. The tiles' clock pins spread 75.4 ps (run 013: 44.1 ps).
+
+The same probe on the tree's database, with the tree stage's estimate (M5
+wire values on clock nets), put the registers at 637.2 to 672.7 ps and the
+leaves below 6_2 and 6_3 at 654 to 664 ps. The spread of the top's registers
+therefore grew from 35.5 ps to 104.3 ps after the tree, between the tree
+stage's estimate and the routed extraction, and the balance, which works on
+that estimate, cannot see it. The item stays in signoff/pending with these
+figures.
 
 6 Not run or open
 -----------------

@@ -102,7 +102,9 @@ Known weaknesses:
   81.8 and 65.9). The latest registers hang below two leaf drivers of tap 6
   whose inputs arrive 40 to 58 ps after their neighbours', with three buffer
   levels that the tree builder added below them after the balance, and the
-  tiles' clock pins spread 75.4 ps.
+  tiles' clock pins spread 75.4 ps. On the tree stage's estimate the top's
+  registers spread only 35.5 ps, so the spread arises between that estimate
+  and the routed extraction, where the balance cannot see it.
 - The delay chains that balance the taps hang on the tap nets, up to 30 chain
   heads on one tap, which raised every branch by about 30 ps (runs/010).
 - The global-route estimate reads clock arrivals on long clock nets 136 to
