@@ -118,7 +118,12 @@ The top's sign-off run::
     figures: ... power_mw=239.28 period_ns=0.9434 setup_slack_ns=0.011328 hold_slack_ns=0.006152 timed_endpoints=31102 exceptions=11 excepted_endpoints=584
     SIGNOFF PASS ganymede_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-DRC took 2,746 s. IR drop read 1.37% (VDD) and 1.44% (VSS) from the bump
+A ``--release`` run on the same build (6 jobs, 54 min) then gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ganymede_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+DRC took 2,746 s in the record run. IR drop read 1.37% (VDD) and 1.44% (VSS) from the bump
 map. The tile's run gave SIGNOFF PASS (28 passed) inside ``make signoff``, and
 again with ``--release`` on the same build.
 
@@ -175,5 +180,3 @@ figures.
 - The clock window (section 5) is open in signoff/pending.
 - No single uninterrupted ``make signoff`` ran on ea6fe2c; the stages before
   the routed repair ran from abf7dcf, whose files they read are the same.
-- The top's ``--release`` run was started on this build after the record run
-  and had not ended when this record was written.

@@ -34,8 +34,10 @@ Both levels are therefore signed off by `signoff`. One target of the
 specification that the project checks with its own script is missed: the
 window of the `clk` registers of both levels (115.5 ps slow and 96.0 ps fast,
 against 60 and 45 ps), which stays in signoff/pending, so `make signoff` ends
-with a failing check. Release 1.0 is not tagged: its `make signoff` from a
-clean checkout of the release commit has not run.
+with a failing check. A `--release` run of the top on the same build gave
+SIGNOFF PASS (30 checks passed, the record among them), as did the tile's.
+Release 1.0 is not tagged: its `make signoff` from a clean checkout of the
+release commit has not run.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -67,7 +69,7 @@ commit of each figure.
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
 | Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 016: tile to sign-off and top to its routed repair in 3 h 20 min, then the rest by hand from the step after the repair (51 min) and the top's sign-off run (45 min 53 s); run 009: 3 h 32 min uninterrupted | runs/016, runs/009 | abf7dcf and ea6fe2c, 3c2b4a1 |
 | Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/016 | abf7dcf |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run 013: SIGNOFF FAIL, slack and electrical open) | runs/016 | ea6fe2c |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and 30 with `--release` (run 013: SIGNOFF FAIL, slack and electrical open) | runs/016 | ea6fe2c |
 | Top setup slack, sign-off, func SS | at least 0 | +11.3 ps (run 013: -52.9 ps on 168 endpoints, rank A into the tiles) | runs/016 | ea6fe2c |
 | Top hold slack, sign-off, FF | at least 0 | +6.2 ps (run 013: -9.8 ps) | runs/016 | ea6fe2c |
 | Top static IR drop | 2.5% | sign-off 1.37% VDD, 1.44% VSS; the flow reads 1.50% and 1.57% from the bump map | runs/016 | ea6fe2c |
@@ -150,11 +152,10 @@ routed extraction, five edges from port to tap), a routed repair that
 converges (10 ps hold margin, 35 ps behind changed nets, route from guides, 0
 violations) with flavour swaps for hold after it, the top's setup, hold and
 slew at sign-off, flat timing in both modes at both corners, and the tile's
-`--release` run again.
+`--release` run again, and the top's first `--release` run (SIGNOFF PASS).
 
 Open: the clock window of both levels (signoff/pending), an uninterrupted
-`make signoff` of the final commit, the top's `--release` run, and release
-1.0.
+`make signoff` of the final commit, and release 1.0.
 
 ## Tools
 
