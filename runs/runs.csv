@@ -38,3 +38,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 016-top-eco,2026-12-24,top,eco,11.3,0.0,6.2,0,0,91648,59321,7297,ea6fe2c,"routed repair (10/35 ps hold margins, 637 cells, 1083 new guides, route from guides 61 min 0 violations) then 7 flip-flops to RVT for hold (-0.97 to +6.15 ps)"
 016-make-signoff,2026-12-24,both,signoff,11.3,0.0,6.2,0,0,91648,59321,7297,ea6fe2c,"tile SIGNOFF PASS (and --release); top SIGNOFF PASS (29, --record, pending rows removed in fa28688); flat timing, scan shift, four-state, port-to-tap PASS; clock window 115.5/96.0 ps missed"
 017-release,2026-12-24,both,signoff,11.3,0.0,6.2,0,0,91648,59321,7297,2c9828d,"release make signoff from a clean checkout, uninterrupted, 4 h 22 min 46 s; tile SIGNOFF PASS (28); top SIGNOFF PASS (30, record 17/17); figures equal run 016; clock window 115.5/96.0 ps missed; release-views 22 views"
+018-top-cts,2026-12-24,top,cts,-68.1,,,,,90963,50737,5837,9f270d3,"trial from run 016's placement, 4 threads: 112 feeds at 8 taps, balance target 639.3 ps, 700 chain buffers; worst setup at the rank gate enable (run 016: -93.4 ps)"
+018-top-grt,2026-12-24,top,grt,1.4,0.0,9.4,0,,91526,57695,6002,9f270d3,"trial: tree rules off before global route (first try stopped on GRT-0183); 20.02% usage; 165 hold buffers (run 016: 896)"
+019-top-route,2026-12-24,top,route,-14.5,,-8.3,0,0,,,6002,1c509a2,"run 018's global route routed, 10 threads, 0 violations; window on the extraction 56.1 ps slow, 46.5 ps fast (run 016: 115.5/96.0); rebalance trial predicts 43.0/34.8 ps"

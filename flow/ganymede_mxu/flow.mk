@@ -64,7 +64,7 @@ top-eco-route:
 	$(TOP_ORFS) run ECO_DESIGN=5_3_fillcell ECO_SPEF=5_4_eco_before \
 	    RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run \
-	    TILE_CLOCK_REPORT=$(CURDIR)/$(CHECKS_OUT)/clock_report/mxu_tile.slow.csv \
+	    TILE_CLOCK_REPORT=$(abspath $(CHECKS_OUT))/clock_report/mxu_tile.slow.csv \
 	    RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The flavour swaps need no route, so they follow from the routed repair. A
@@ -134,3 +134,25 @@ top-image:
 	$(PYTHON_EXE) flow/layout_image.py ganymede_mxu $(TOP_RESULTS)/$(TOP_STAGE).odb.def $(TOP_IMAGE) \
 	    $(TOP_TILE_ABSTRACT)/mxu_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# =============================================================================
+# Clock probes (investigation, not checks): branch arrivals and the window at
+# a stage, one corner a session, and the routed rebalance tried on the routed
+# database before repair (runs 018 and 019)
+# =============================================================================
+
+PROBE_STAGE ?= pre
+
+.PHONY: top-probe-clock top-probe-rebalance
+top-probe-clock:
+	for corner in slow fast; do \
+	    $(TOP_ORFS) NUM_CORES=2 run CORNERS=$$corner PROBE_STAGE=$(PROBE_STAGE) \
+	        RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/probe_branches.tcl \
+	        RUN_LOG_NAME_STEM=probe_branches_$(PROBE_STAGE)_$$corner || exit 1; \
+	done
+	grep -h "^window:" $(subst /results/,/logs/,$(TOP_RESULTS))/probe_branches_$(PROBE_STAGE)_*.log
+
+top-probe-rebalance:
+	$(TOP_ORFS) NUM_CORES=2 run CORNERS='slow fast' \
+	    TILE_CLOCK_REPORT=$(abspath $(CHECKS_OUT))/clock_report/mxu_tile.slow.csv \
+	    RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/probe_rebalance.tcl RUN_LOG_NAME_STEM=probe_rebalance
