@@ -79,6 +79,7 @@ Probes: ``make top-probe-clock PROBE_STAGE=cts|pre|rb`` (branch arrivals and
 window, flow/ganymede_mxu/probe_branches.tcl) and ``make top-probe-rebalance``
 (flow/ganymede_mxu/probe_rebalance.tcl), each with TOP_WORK_HOME set to the
 trial's build. Both are investigation probes, not checks; committed with this
-record, they gave the figures above again, equal to the digit.
+record, they gave the figures of stages pre and rb and of the rebalance
+again, equal to the digit (stage cts was not run again).
 
 Layout: 019-top-feeds-routed.png (routed database before repair).
