@@ -14,7 +14,8 @@ review of the tiles' chains joined in the top's RTL (section 7). Rows 44 to 54
 are the review of the clock pins' drivers (section 9.1) and the tile's input
 transition limit (section 11.2), and rows 55 to 67 the review of rank B, the
 second broadcast rank (sections 2.4 and 3), with the fixed balance target
-(section 9.1). Each reviewer had only the statement of work
+(section 9.1). Rows 68 to 75 are the review of the feed buffers at the column
+taps and the routed clock rebalance (sections 9.1 and 9.2). Each reviewer had only the statement of work
 and the changed plan. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
@@ -511,4 +512,72 @@ unless a level is given.
      - The reset route reads as if the result merge took its reset after rank B.
      - lesser
      - Section 2.4 reworded: the tiles' copy passes rank B, the spine's copy serves the merge.
+     - none
+   * - 68
+     - The window after the routed rebalance is given only as a prediction on
+       the placement estimate, whose error per branch spans 33 ps (run 019),
+       more than the 10 ps left to the fast limit.
+     - major
+     - The window is measured on the routed and repaired database by the
+       clock report, and the clock-targets check fails ``make signoff`` on a
+       miss. Section 9.2 gives the measured figures.
+     - clock-targets
+   * - 69
+     - The rebalance is tuned at the slow corner only. At the fast corner a
+       link gives about 0.55 of its slow delay and an RVT swap about 0.32, and
+       the fast limit binds (run 019 before the rebalance: 56.1 ps slow met,
+       46.5 ps fast missed).
+     - major
+     - None in this change. The fast window is measured by the clock-targets
+       check on the routed database. Should it miss, the rebalance is to score
+       both corners and prefer links to swaps.
+     - clock-targets
+   * - 70
+     - The tile's latency in the balance (the slow view's 214 ps) differs from
+       its registers' span in the routed clock report (211 to 240 ps), by up
+       to 26 ps slow and 11 ps fast at the late edge.
+     - major
+     - The routed rebalance and the window check read the tile's routed clock
+       report at each corner, not its view, so the tree stage's error is
+       removed on the extraction. Hold across the tile boundary is judged by
+       flat timing with every tile's extraction at both corners. Section 9.1
+       now compares like with like (no derate on either figure).
+     - clock-targets, flat-timing
+   * - 71
+     - The leaf-net buffers are said to stand at the tap in one place and among
+       their registers in another, and at the tap the long wire would be a
+       leaf net with many pins again.
+     - lesser
+     - Section 9.1 reworded: each leaf buffer is created at the tap and placed
+       among its registers, behind its own feed.
+     - none
+   * - 72
+     - "On the same feed" for the SRAMs' drivers and the split leaf nets' twins
+       reads as if a feed net had several loads far apart.
+     - lesser
+     - Section 9.1 reworded: they are driven from the same net inside the
+       branch, and the leaf nets are split before the feeds are inserted.
+     - none
+   * - 73
+     - A gate copy's clock pin sits at the end of its feed's long wire, which
+       the slew argument of section 9.1 does not cover.
+     - lesser
+     - None in the plan. Clock slew at TT is measured at every clock pin,
+       the gates' included, by the clock report on the routed database.
+     - clock-targets
+   * - 74
+     - A link added to a branch that has none takes over the feed's pin on the
+       tap net, so the tap net changes after the extraction that judged it.
+     - lesser
+     - The new link stands where the feed stands, beside the tap, and the
+       routed repair routes the changed net again before the final
+       extraction, which the clock report reads. Section 9.1 says so.
+     - clock-targets
+   * - 75
+     - Section 9.2's tile branch leaves out the feed, and the hold room across
+       the tile boundary is stated twice.
+     - lesser
+     - Section 9.2 adds the feed and refers to section 9.3 for the hold room.
+       The north-edge entry of ``clk`` is in the integration notes' pin table
+       and the floorplan check, and rank B was reviewed in rows 55 to 67.
      - none

@@ -670,39 +670,66 @@ least every 94 um, so the eight column taps are reached through the same wire
 length and the same six buffers. A tap stands on the centre line at its column's
 x, halfway between the clock pins of the column's north and south tiles.
 
-Each tap drives four kinds of branch, each through its own buffer or gate.
+Each tap drives one feed buffer (BUFx8) for each of its branches, all standing
+at the tap, and each feed drives its branch's own buffer or gate. There are four
+kinds of branch.
 
 =================  ==============================================  =====================================
-Branch             Driver from the tap                             Sinks
+Branch             Driver behind the feed                          Sinks
 =================  ==============================================  =====================================
 tile               one BUFx24 3 um from the tile's ``clk`` pin     that tile's ``clk`` pin
-ungated registers  one BUFx24 at the tap and a leaf tree           the column's ungated registers
+ungated registers  one BUFx24 among the registers and a leaf tree  the column's ungated registers
 SRAM               a twin of the nearest leaf's last driver,       the SRAM's ``clk`` pin
                    beside the SRAM's pin edge
 gated group        a gate copy and its tree                        the group's registers in the column
 =================  ==============================================  =====================================
 
+The feeds make each branch's long wire a net of two pins, whose route takes the
+straight path that the tree stage estimates. With one tap net to all branches
+of a column (up to 24 loads over about 100 by 40 um), the router joined the
+loads one after another, so that the far loads of column 6 sat behind up to
+3 kohm of wire and vias, with 43 to 64 ps of wire delay where the estimate gave
+16 ps. The window of section 9.2 then measured 115.5 ps on the extraction
+against 46.6 ps on the estimate (run 016). With the feeds, extraction and
+estimate differ by -19.7 to +13.4 ps at every branch (run 019,
+flow/ganymede_mxu/clock_feeds.tcl).
+
 A column's ungated registers are split into leaf nets of at most 64
-registers, in order along the column, and each leaf net has its own buffer at
-the tap. The tree builder builds only the leaf nets and the gated nets, in
+registers, in order along the column, and each leaf net has its own buffer,
+which is created at the tap and placed among its registers. The tree builder builds only the leaf nets and the gated nets, in
 clusters of at most 16 sinks within 30 um, so each of its trees is two or three
 levels deep and spreads by a few picoseconds. After the tree, every branch gets
-a chain of BUFx4 buffers beside its own driver, so that it reaches its sinks with the
-latest branch of its clock as the first measurement finds it. The target stays
-fixed through the passes, and a chain beside the driver adds the same delay
-with each link: with the chain at the tap's driver, the last link drove the
-whole wire to its branch and took 35 to 45 ps against the others' 26, and the
-target rose with each pass, from 640 to 712 ps in six passes on run 014's
-placement (clock_balance.tcl). A tile's branch counts the tile's own latency to
-its latest register (214 ps in the slow view, 225 ps with the 5% late derate
-that the top's own arrivals carry), which is close to the middle of its
-registers' span as the tile's routed clock report measures it (211 to 240 ps,
-run 009), so the tiles' pins are reached that much earlier than the top's
-registers (flow/ganymede_mxu/clock_trunk.tcl and clock_balance.tcl). The
-view's shortest latency (171 ps) counts the tile's clock gates, not its
-registers, and is not used. Trunk buffers whose place falls on an SRAM (the node
-for columns 6 and 7 and the tap of column 7) stand in the channel beside it,
-and their wires cross the SRAMs on the upper layers.
+a chain of BUFx4 buffers ahead of its feed, at the tap, so that it reaches its
+sinks with the latest branch of its clock as the first measurement finds it.
+The target stays fixed through the passes. Each link drives only the next cell
+beside it, so every link adds the same delay. Without the feeds, a chain at
+the tap's driver had its last link drive the whole wire to its branch (35 to
+45 ps against the others' 26), and the target rose with each pass, from 640 to
+712 ps in six passes on run 014's placement (clock_balance.tcl).
+
+A tile's branch counts the tile's own latency to its latest register (214 ps in
+the slow view, 225 ps with the 5% late derate that the top's own arrivals
+carry), so the tiles' pins are reached that much earlier than the top's
+registers (flow/ganymede_mxu/clock_trunk.tcl and clock_balance.tcl). Without
+derate, 214 ps lies in the lower half of the span that the tile's routed clock
+report measures (211 to 240 ps, run 009), and the routed rebalance below takes
+the whole span. The view's shortest latency (171 ps) counts the tile's
+clock gates, not its registers, and is not used. Trunk buffers whose place
+falls on an SRAM (the node for columns 6 and 7 and the tap of column 7) stand
+in the channel beside it, and their wires cross the SRAMs on the upper layers.
+
+The balance judges the branches on the tree stage's placement estimate. The
+routed repair evens them out again on the routed extraction before it repairs
+timing. A late branch loses links, an early one gains up to four, and links
+take the RVT flavour to close the last step, towards the common arrival that
+gives the narrowest window over the registers of both levels, the tiles'
+registers taken at their clock pin plus the span of the tile's routed clock
+report at the slow corner (flow/ganymede_mxu/clock_rebalance.tcl). New links
+stand at the tap beside the chain, so a tap net changes at most the cell of one
+load beside the tap, and the routed repair routes it again. On run 019's route
+the rebalance added 60 links and swapped 170, and the window, predicted with
+the new links on the placement estimate, fell from 56.1 to 43.0 ps slow and
+from 46.5 to 34.8 ps fast.
 
 Every clock pin is reached over a short wire from a strong driver, since the
 routed extraction reads the long clock wires as resistive: in run 011 a
@@ -713,15 +740,16 @@ builder had left 45 to 66 um from its registers (across an SRAM) gave up to
 gave 115.6 ps, against the 60 ps limit. Each tile therefore has a buffer
 beside its pin, whose input wire from the tap carries no clock pin and is
 judged by the 320 ps transition limit, and each SRAM has a driver of its own
-(a BUFx24 like the nearest register leaf's last driver, on the same feed, so
-that it is clocked with those registers). After the tree, every last-level
+(a BUFx24 like the nearest register leaf's last driver, driven from the same
+net, so that it is clocked with those registers). After the tree, every last-level
 net, whose loads are only clock pins of registers, gates and SRAMs and the
 tree builder's dummy loads, is split where its pins spread over more than
-40 um along either axis, each part on a twin of its driver from the same feed,
+40 um along either axis, each part on a twin of its driver from the same net,
 and every such driver that stands more than 10 um from the load-weighted
 centre of its pins is moved there with its dummy loads. The trunk's and the
-tiles' buffers are not moved. This is done before the branches are balanced
-(flow/ganymede_mxu/clock_leaves.tcl).
+tiles' buffers are not moved. This is done before the feeds are inserted and the branches are balanced
+(flow/ganymede_mxu/clock_leaves.tcl), so the twins and the SRAMs' drivers hang
+inside a branch, below its feed.
 
 The tile's port budgets count from the mean arrival at the tile's own
 registers (its SDC), not from its clock pin, so the lead of the pin moves no
@@ -733,7 +761,7 @@ fast corner (the views' latest-register latency of 136 ps with the derate).
 
 The depth of the core tree is set by the tile. The trunk takes six buffers to
 the taps, about 340 ps at the slow corner, a tile's branch about 100 ps to the
-pin through the balance chain and the buffer beside the pin, and the tile
+pin through the balance chain, the feed and the buffer beside the pin, and the tile
 225 ps to its latest register, so the top's registers are balanced near
 670 ps. The 5% derates cost a port path 5% of the whole latency,
 because the port budgets count from the mean arrival at the port registers and
@@ -755,8 +783,8 @@ The banks of rank B stand between columns 1 and 2 and between columns 5 and 6,
 so a bank's path into the farthest tiles of its half meets at a node of four
 columns (44 ps slow).
 
-Hold across the tile boundary has about 20 ps of room at the fast corner, so
-hold repair pays the rest with buffers, mostly on rank B's broadcast to
+Hold repair pays the rest of the hold checks across the tile boundary with
+buffers (section 9.3 gives their room), mostly on rank B's broadcast to
 the columns beside each bank and on scan hops that cross a column. The run table gives the
 number of hold buffers. The targets are as follows.
 
