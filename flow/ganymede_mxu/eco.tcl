@@ -105,6 +105,14 @@ global_route -start_incremental
 # repair, so that the repair times the data against the clock that stays.
 source [file join [file dirname [info script]] clock_rebalance.tcl]
 rebalance_clock
+
+# The rebalance edits the database directly, which leaves the estimator's
+# parasitics stale, and the repair then stops on EST-0104. The estimate and
+# the extraction are therefore read again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_4_eco_before.spef
+}
 report_state rebalanced
 
 # =============================================================================
