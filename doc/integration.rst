@@ -304,26 +304,29 @@ compute the drop again.
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add. The shares and the drops at the typical corner (0.70 V) are given
-below, both from run 016.
+below. The tile's figure is from run 016, the top's from run 020.
 
 ======  =====  =================  ==============================================
 Level   Share  Drop               Place
 ======  =====  =================  ==============================================
 tile    0.5%   0.45% (3.2 mV)     tile sign-off (016), met
-top     2.5%   1.37% (9.6 mV)     VDD, sign-off (016), met
-top     2.5%   1.44% (10.0 mV)    VSS, sign-off (016), met
+top     2.5%   2.05% (14.3 mV)    VDD, sign-off (020), met
+top     2.5%   1.90% (13.3 mV)    VSS, sign-off (020), met
 ======  =====  =================  ==============================================
 
 The top's grid joins only adjacent layers, with M7 straps under the M8 and M9
 mesh and straps of its own over each SRAM. On run 009's grid the same sign-off
-read 5.38% and 5.05%, peaking at the 256x32 SRAMs.
+read 5.38% and 5.05%, peaking at the 256x32 SRAMs. Run 016 read 1.37% and
+1.44%. The rise in run 020 comes with the clock feeds and their delay chains,
+which stand together at the column taps, and the worst point of both nets lies
+among the links at column 7's tap.
 
 9.4 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power of one block at the typical corner over the testbench's workload run
 (back-to-back 32-beat loops at full rate, 384 MACs a cycle, 2,110 ns) is given
-below (016).
+below (020).
 
 ===================================  ========  ==============================
 Part                                 Power     Basis
@@ -332,9 +335,9 @@ Part                                 Power     Basis
                                                own workload run
 six SRAMs                            14.0 mW   3.0 mW a 256x128, 1.0 mW a
                                                256x32, assumed
-top's own cells                      69.8 mW   the total less the two rows
+top's own cells                      70.5 mW   the total less the two rows
                                                above
-total                                239.3 mW  sign-off (016)
+total                                240.0 mW  sign-off (020)
 ===================================  ========  ==============================
 
 Eight blocks draw about 1.8 W. The activity comes from a simulation without cell
@@ -395,10 +398,11 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 016, the build of commit abf7dcf with its last
-stages from ea6fe2c) ended SIGNOFF PASS, with 29 checks passed: setup +11.3 ps
-at SS, hold +6.2 ps at FF, slew, capacitance, DRC, LVS, IR drop and
-equivalence included. The tile's ended SIGNOFF PASS as well. One target of the
-specification that the project checks itself is missed, the window of the
-``clk`` registers of both levels (115.5 ps at the slow corner and 96.0 ps at
-the fast one, against 60 and 45 ps), and it stands in signoff/pending.
+The top's latest sign-off (run 020, the build of commit 88133b7 with its
+stages from the routed repair on from 9a965eb) ended SIGNOFF PASS, with 30
+checks passed: setup +10.1 ps at SS, hold +6.4 ps at FF, slew, capacitance,
+DRC, LVS, IR drop (2.05%) and equivalence included. The tile's ended SIGNOFF
+PASS as well. Every target of the specification that the project checks
+itself was met on the same build, the window of the ``clk`` registers of both
+levels included (43.0 ps at the slow corner and 36.8 ps at the fast one,
+against 60 and 45 ps).

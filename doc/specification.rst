@@ -806,7 +806,9 @@ clock pin, and the top's pin transition (up to 60 ps) moves the tile's
 registers together by a few picoseconds, which the window does not count.
 
 The project's clock report (``make clock-report-top``) measures these on the
-routed database, and the run table carries the number of hold buffers.
+routed database, and the run table carries the number of hold buffers. Run 020
+measured a window of 43.0 ps slow and 36.8 ps fast, a mean insertion delay of
+641.0 ps, and 6,449 hold buffers.
 
 9.3 Fabric clock and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~

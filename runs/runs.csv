@@ -41,3 +41,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 018-top-cts,2026-12-24,top,cts,-68.1,,,,,90963,50737,5837,9f270d3,"trial from run 016's placement, 4 threads: 112 feeds at 8 taps, balance target 639.3 ps, 700 chain buffers; worst setup at the rank gate enable (run 016: -93.4 ps)"
 018-top-grt,2026-12-24,top,grt,1.4,0.0,9.4,0,,91526,57695,6002,9f270d3,"trial: tree rules off before global route (first try stopped on GRT-0183); 20.02% usage; 165 hold buffers (run 016: 896)"
 019-top-route,2026-12-24,top,route,-14.5,,-8.3,0,0,,,6002,1c509a2,"run 018's global route routed, 10 threads, 0 violations; window on the extraction 56.1 ps slow, 46.5 ps fast (run 016: 115.5/96.0); rebalance trial predicts 43.0/34.8 ps"
+020-top-route,2026-12-24,top,route,-14.5,,-8.3,0,0,,,6002,88133b7,"make signoff from a clean checkout: tree, global route and detailed route as run 018/019 (routed database equal to run 019's); 39 min 0 violations"
+020-top-eco-stop,2026-12-24,top,eco,,,,,,,,,88133b7,"routed repair stopped: EST-0104 inconsistent parasitics state at repair_design after the clock rebalance's direct edits"
+020-top-eco,2026-12-24,top,eco,10.1,0.0,6.4,0,0,91600,58580,6449,9a965eb,"estimate and extraction read again after the rebalance (60 links added, 170 swapped); 890 cells, 1482 nets, route from guides 0 violations; 1 flip-flop to RVT for hold"
+020-make-signoff,2026-12-24,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,9a965eb,"continued by hand from the routed repair; tile SIGNOFF PASS (28); top SIGNOFF PASS (30, record 17/17); every project check PASS; clock window 43.0/36.8 ps met; IR 2.05%"
