@@ -122,6 +122,11 @@ corners (func setup +11.0 ps slow, hold +6.4 ps fast, none unclocked),
 port-to-tap, the clock reports and targets, and the final SLVT, tile, top and
 supply checks. ``signoff: top build (from eco) exit 0, checks exit 0``.
 
+runs/signoff.csv holds the top's figures of this run, written by ``signoff
+run --record`` on the same build with ``--only`` the checks that give them
+(design, bench, size, slack, power, routing, exceptions, constrained, sdc,
+corners, then placement and structure). The tile's rows are unchanged.
+
 4 Open
 ------
 
