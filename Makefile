@@ -11,6 +11,14 @@ export FLOW_HOME
 .PHONY: all test test-model bench-tile bench-top flow-tile early-tile early-top clean
 all: test
 
+# A stage runs only when the content of its inputs or settings has changed
+# since its results were made: $(1) work folder, $(2) stage, $(3) results,
+# $(4) inputs, $(5) settings, $(6) command.
+STAGE  = $(PYTHON) flow/stage.py
+staged = if $(STAGE) fresh $(1) $(2) --values '$(5)' $(4); then :; else \
+             $(STAGE) clear $(1) $(2) --outputs '$(3)' && $(6) && \
+             $(STAGE) record $(1) $(2) --outputs '$(3)' --values '$(5)' $(4); fi
+
 include $(wildcard flow/*/flow.mk)
 include flow/scan/scan.mk
 include flow/checks/final.mk

@@ -19,7 +19,42 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_ABSTRACT_FILES  = $(addprefix $(TOP_TILE_ABSTRACT)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-route top-eco-finish top-final top-views
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+# A stage runs again when the content of one of its inputs changes (stage.py).
+TOP_R              := results/asap7/ganymede_mxu/base
+TOP_L              := logs/asap7/ganymede_mxu/base
+TOP_VALUES          = $(TOP_NUM_CORES) $(TOP_DONT_USE) $(FLOW_HOME)
+TOP_FLOW            = $(CURDIR)/flow/ganymede_mxu
+TOP_TILE_TIMING     = $(addprefix $(TOP_TILE_ABSTRACT)/mxu_tile_, slow.lib typ.lib fast.lib)
+TOP_SETTINGS        = $(TOP_FLOW)/config.mk $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/wire_rc.tcl \
+                      constraints/ganymede_mxu.func.sdc constraints/ganymede_mxu.shift.sdc $(TOP_TILE_TIMING)
+
+TOP_PLACE_INPUTS    = $(TOP_SETTINGS) $(wildcard rtl/*.sv) $(TOP_TILE_ABSTRACT)/mxu_tile.lef \
+                      $(addprefix $(TOP_FLOW)/, die_area.tcl geometry.tcl pin_placement.tcl macro_placement.tcl \
+                        spine_blockages.tcl power_grid.tcl post_pdn.tcl pre_global_place.tcl post_global_place.tcl) \
+                      flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl flow/scan/ganymede_mxu.tcl
+TOP_PLACE_RESULTS   = $(TOP_R)/1_* $(TOP_R)/2_* $(TOP_R)/3_* $(TOP_R)/clock_period.txt \
+                      $(TOP_R)/mem*.json $(TOP_R)/scan_chains.txt
+TOP_CTS_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+                      $(addprefix $(TOP_FLOW)/, pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_leaves.tcl \
+                        clock_feeds.tcl clock_balance.tcl)
+TOP_GRT_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl
+TOP_ROUTE_INPUTS    = $(TOP_SETTINGS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+TOP_ROUTE_RESULTS   = $(TOP_R)/5_2_* $(TOP_R)/5_3_* $(TOP_R)/5_route.*
+TOP_ECO_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc \
+                      $(addprefix $(TOP_FLOW)/, eco.tcl eco_extract.tcl eco_vt.tcl eco_check.tcl clock_rebalance.tcl) \
+                      $(addprefix $(TILE_RESULTS)/6_final., odb spef) constraints/mxu_tile.func.sdc scripts/clock_report.tcl
+TOP_FINISH_INPUTS   = $(TOP_SETTINGS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+                      $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/ir_drop.tcl signoff/ganymede_mxu.bumps.toml \
+                      $(TOP_TILE_ABSTRACT)/mxu_tile.lef $(TOP_TILE_ABSTRACT)/mxu_tile.gds
+TOP_VIEWS_INPUTS    = $(TOP_SETTINGS) $(addprefix $(TOP_RESULTS)/6_final., odb spef gds v) \
+                      $(TOP_FLOW)/abstract.tcl flow/view_input_limit.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-run top-eco-route top-eco-finish
+.PHONY: top-final top-views top-views-write
 
 top-synth: $(TOP_ABSTRACT_FILES)
 	$(TOP_ORFS) synth
@@ -27,17 +62,17 @@ top-synth: $(TOP_ABSTRACT_FILES)
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+top-place:
+	@$(call staged,$(TOP_WORK_HOME),place,$(TOP_PLACE_RESULTS),$(TOP_PLACE_INPUTS),$(TOP_VALUES),$(TOP_ORFS) place)
 
 top-cts:
-	$(TOP_ORFS) cts
+	@$(call staged,$(TOP_WORK_HOME),cts,$(TOP_R)/4_*,$(TOP_CTS_INPUTS),$(TOP_VALUES),$(TOP_ORFS) cts)
 
 top-grt:
-	$(TOP_ORFS) grt
+	@$(call staged,$(TOP_WORK_HOME),grt,$(TOP_R)/5_1_*,$(TOP_GRT_INPUTS),$(TOP_VALUES),$(TOP_ORFS) grt)
 
 top-route:
-	$(TOP_ORFS) route
+	@$(call staged,$(TOP_WORK_HOME),route,$(TOP_ROUTE_RESULTS),$(TOP_ROUTE_INPUTS),$(TOP_VALUES),$(TOP_ORFS) route)
 
 # =============================================================================
 # Repair on the routed database
@@ -53,7 +88,12 @@ TOP_ECO_MODES       = func shift
 TOP_ECO_CORNERS     = slow typ fast
 TOP_REPORTS         = $(subst /results/,/reports/,$(TOP_RESULTS))
 
+# The repair's results replace 5_route.*, which it does not read, so only its
+# own are cleared before it runs.
 top-eco:
+	@$(call staged,$(TOP_WORK_HOME),eco,$(TOP_R)/5_4_* $(TOP_R)/5_route.odb $(TOP_R)/5_route.sdc,$(TOP_ECO_INPUTS),$(TOP_VALUES) $(TOP_ECO_THREADS) $(TOP_ECO_MODES) $(TOP_ECO_CORNERS),$(MAKE) --no-print-directory top-eco-run)
+
+top-eco-run:
 	$(MAKE) --no-print-directory top-eco-route
 	$(MAKE) --no-print-directory top-eco-finish
 
@@ -92,7 +132,7 @@ top-eco-finish:
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
 top-final:
-	$(TOP_ORFS) finish
+	@$(call staged,$(TOP_WORK_HOME),finish,$(TOP_R)/6_* $(TOP_L)/6_report.log,$(TOP_FINISH_INPUTS),$(TOP_VALUES),$(TOP_ORFS) finish)
 
 # =============================================================================
 # Hand-off views
@@ -101,8 +141,11 @@ top-final:
 TOP_RESULTS = $(TOP_WORK_HOME)/results/asap7/ganymede_mxu/base
 TOP_VIEWS  := build/views/ganymede_mxu
 
-# Each corner's Liberty is written in a session of its own.
 top-views:
+	@$(call staged,$(TOP_VIEWS),views,ganymede_mxu*,$(TOP_VIEWS_INPUTS),$(TOP_VALUES),$(MAKE) --no-print-directory top-views-write)
+
+# Each corner's Liberty is written in a session of its own.
+top-views-write:
 	for corner in slow typ fast; do \
 	    $(TOP_ORFS) run CORNERS=$$corner TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
 	        RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

@@ -16,7 +16,29 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds
-.PHONY: tile-lanes tile-abstract tile-views tile-timing tile-image tile-check tile-clean
+.PHONY: tile-lanes tile-abstract tile-views tile-views-write tile-timing tile-image tile-check tile-clean
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+# A stage runs again when the content of one of its inputs changes (stage.py).
+TILE_R             := results/asap7/mxu_tile/base
+TILE_L             := logs/asap7/mxu_tile/base
+TILE_VALUES         = $(TILE_CORES) $(TILE_DONT_USE) $(FLOW_HOME)
+TILE_SETTINGS       = flow/mxu_tile/config.mk constraints/mxu_tile.func.sdc constraints/mxu_tile.shift.sdc
+
+TILE_PLACE_INPUTS   = $(TILE_SETTINGS) $(wildcard rtl/*.sv) flow/mxu_tile/pins.tcl flow/mxu_tile/pdn.tcl \
+                      flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl flow/scan/mxu_tile.tcl
+TILE_PLACE_RESULTS  = $(TILE_R)/1_* $(TILE_R)/2_* $(TILE_R)/3_* $(TILE_R)/clock_period.txt \
+                      $(TILE_R)/mem*.json $(TILE_R)/scan_chains.txt
+TILE_CTS_INPUTS     = $(TILE_SETTINGS) $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc flow/mxu_tile/post_cts.tcl
+TILE_GRT_INPUTS     = $(TILE_SETTINGS) $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc
+TILE_ROUTE_INPUTS   = $(TILE_SETTINGS) $(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc
+TILE_ROUTE_RESULTS  = $(TILE_R)/5_2_* $(TILE_R)/5_3_* $(TILE_R)/5_route.*
+TILE_FINISH_INPUTS  = $(TILE_SETTINGS) $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc
+TILE_VIEWS_INPUTS   = $(TILE_SETTINGS) $(addprefix $(TILE_RESULTS)/6_final., odb spef gds v) \
+                      flow/mxu_tile/abstract.tcl flow/view_input_limit.tcl
 
 # =============================================================================
 # Stages
@@ -29,19 +51,19 @@ tile-floorplan:
 	$(TILE_MAKE) floorplan
 
 tile-place:
-	$(TILE_MAKE) place
+	@$(call staged,$(TILE_WORK),place,$(TILE_PLACE_RESULTS),$(TILE_PLACE_INPUTS),$(TILE_VALUES),$(TILE_MAKE) place)
 
 tile-cts:
-	$(TILE_MAKE) cts
+	@$(call staged,$(TILE_WORK),cts,$(TILE_R)/4_*,$(TILE_CTS_INPUTS),$(TILE_VALUES),$(TILE_MAKE) cts)
 
 tile-grt:
-	$(TILE_MAKE) grt
+	@$(call staged,$(TILE_WORK),grt,$(TILE_R)/5_1_*,$(TILE_GRT_INPUTS),$(TILE_VALUES),$(TILE_MAKE) grt)
 
 tile-route:
-	$(TILE_MAKE) route
+	@$(call staged,$(TILE_WORK),route,$(TILE_ROUTE_RESULTS),$(TILE_ROUTE_INPUTS),$(TILE_VALUES),$(TILE_MAKE) route)
 
 tile-final:
-	$(TILE_MAKE) finish
+	@$(call staged,$(TILE_WORK),finish,$(TILE_R)/6_* $(TILE_L)/6_report.log,$(TILE_FINISH_INPUTS),$(TILE_VALUES),$(TILE_MAKE) finish)
 
 tile-gds:
 	$(TILE_MAKE) gds
@@ -75,6 +97,9 @@ tile-abstract:
 TILE_VIEWS := build/views/mxu_tile
 
 tile-views:
+	@$(call staged,$(TILE_VIEWS),views,mxu_tile*,$(TILE_VIEWS_INPUTS),$(TILE_VALUES),$(MAKE) --no-print-directory tile-views-write)
+
+tile-views-write:
 	$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT=$(abspath $(TILE_VIEWS)) TILE_ABSTRACT_SOURCE=6_final
 	cp $(TILE_RESULTS)/6_final.gds   $(TILE_VIEWS)/mxu_tile.gds
 	cp $(TILE_RESULTS)/6_final.v     $(TILE_VIEWS)/mxu_tile.v
