@@ -13,11 +13,14 @@ all: test
 
 # A stage runs only when the content of its inputs or settings has changed
 # since its results were made: $(1) work folder, $(2) stage, $(3) results,
-# $(4) inputs, $(5) settings, $(6) command.
-STAGE  = $(PYTHON) flow/stage.py
-staged = if $(STAGE) fresh $(1) $(2) --values '$(5)' $(4); then :; else \
-             $(STAGE) clear $(1) $(2) --outputs '$(3)' && $(6) && \
-             $(STAGE) record $(1) $(2) --outputs '$(3)' --values '$(5)' $(4); fi
+# $(4) inputs, $(5) settings, $(6) command, $(7) results cleared before the
+# command when not all of $(3). The command names make through SUBMAKE, so
+# that make -n prints the line rather than running it.
+STAGE   = $(PYTHON) flow/stage.py
+SUBMAKE = $(MAKE) --no-print-directory
+staged  = if $(STAGE) fresh $(1) $(2) --values '$(5)' $(4); then :; else \
+              $(STAGE) clear $(1) $(2) --outputs '$(if $(7),$(7),$(3))' && $(6) && \
+              $(STAGE) record $(1) $(2) --outputs '$(3)' --values '$(5)' $(4); fi
 
 include $(wildcard flow/*/flow.mk)
 include flow/scan/scan.mk

@@ -91,7 +91,7 @@ TOP_REPORTS         = $(subst /results/,/reports/,$(TOP_RESULTS))
 # The repair's results replace 5_route.*, which it does not read, so only its
 # own are cleared before it runs.
 top-eco:
-	@$(call staged,$(TOP_WORK_HOME),eco,$(TOP_R)/5_4_* $(TOP_R)/5_route.odb $(TOP_R)/5_route.sdc,$(TOP_ECO_INPUTS),$(TOP_VALUES) $(TOP_ECO_THREADS) $(TOP_ECO_MODES) $(TOP_ECO_CORNERS),$(MAKE) --no-print-directory top-eco-run)
+	@$(call staged,$(TOP_WORK_HOME),eco,$(TOP_R)/5_4_* $(TOP_R)/5_route.odb $(TOP_R)/5_route.sdc,$(TOP_ECO_INPUTS),$(TOP_VALUES) $(TOP_ECO_THREADS) $(TOP_ECO_MODES) $(TOP_ECO_CORNERS),$(SUBMAKE) top-eco-run,$(TOP_R)/5_4_*)
 
 top-eco-run:
 	$(MAKE) --no-print-directory top-eco-route
@@ -142,7 +142,7 @@ TOP_RESULTS = $(TOP_WORK_HOME)/results/asap7/ganymede_mxu/base
 TOP_VIEWS  := build/views/ganymede_mxu
 
 top-views:
-	@$(call staged,$(TOP_VIEWS),views,ganymede_mxu*,$(TOP_VIEWS_INPUTS),$(TOP_VALUES),$(MAKE) --no-print-directory top-views-write)
+	@$(call staged,$(TOP_VIEWS),views,ganymede_mxu*,$(TOP_VIEWS_INPUTS),$(TOP_VALUES),$(SUBMAKE) top-views-write)
 
 # Each corner's Liberty is written in a session of its own.
 top-views-write:

@@ -97,7 +97,7 @@ tile-abstract:
 TILE_VIEWS := build/views/mxu_tile
 
 tile-views:
-	@$(call staged,$(TILE_VIEWS),views,mxu_tile*,$(TILE_VIEWS_INPUTS),$(TILE_VALUES),$(MAKE) --no-print-directory tile-views-write)
+	@$(call staged,$(TILE_VIEWS),views,mxu_tile*,$(TILE_VIEWS_INPUTS),$(TILE_VALUES),$(SUBMAKE) tile-views-write)
 
 tile-views-write:
 	$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT=$(abspath $(TILE_VIEWS)) TILE_ABSTRACT_SOURCE=6_final
