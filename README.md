@@ -137,6 +137,10 @@ Known weaknesses:
   through ASAP7's gate otherwise.
 - The scan shift simulation holds the functional inputs at 0 and checks a
   chain's clock only by running the two clocks in both orders.
+- A stage's inputs are listed by hand, so a file that a stage reads and its
+  list lacks does not make it run again. The tile's GDS and SPEF carry the
+  time they were written, so a tile finish that runs again makes the top's
+  repair and finish run again even where the layout is unchanged.
 - The tile is 23% under the planned 26,000 cells (runs/002). The planned size
   is corrected in the specification rather than padded.
 
@@ -203,6 +207,12 @@ kit and its fakeram views come from the flow's platform folder.
   on the tile and the top and the project's checks; thread counts are pinned
   (tile flow 8, top flow and routed repair 10, sign-off 8 jobs, the tile's
   run at 4 jobs beside the top's flow).
+- A stage of either flow runs only when the content of its inputs has changed
+  since its stamp was written (flow/stage.py, stamps under build/), so a
+  checkout laid anew, or views written again with equal content, start from
+  the first stage whose inputs differ. Each stage's inputs (sources, hook
+  scripts, settings, the results of the stage before and the tile's views)
+  are listed in flow/mxu_tile/flow.mk and flow/ganymede_mxu/flow.mk.
 - `make release-views` writes every hand-off view of both levels into
   build/release with a manifest of sizes, checksums, commands and runs.
 - `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`,
