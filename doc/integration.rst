@@ -304,14 +304,15 @@ compute the drop again.
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add. The shares and the drops at the typical corner (0.70 V) are given
-below. The tile's figure is from run 016, the top's from run 020.
+below. The tile's figure is from run 016, the top's from run 021 (run 020
+gave the same).
 
 ======  =====  =================  ==============================================
 Level   Share  Drop               Place
 ======  =====  =================  ==============================================
 tile    0.5%   0.45% (3.2 mV)     tile sign-off (016), met
-top     2.5%   2.05% (14.3 mV)    VDD, sign-off (020), met
-top     2.5%   1.90% (13.3 mV)    VSS, sign-off (020), met
+top     2.5%   2.05% (14.3 mV)    VDD, sign-off (021), met
+top     2.5%   1.90% (13.3 mV)    VSS, sign-off (021), met
 ======  =====  =================  ==============================================
 
 The top's grid joins only adjacent layers, with M7 straps under the M8 and M9
@@ -326,7 +327,7 @@ among the links at column 7's tap.
 
 The power of one block at the typical corner over the testbench's workload run
 (back-to-back 32-beat loops at full rate, 384 MACs a cycle, 2,110 ns) is given
-below (020).
+below (run 021).
 
 ===================================  ========  ==============================
 Part                                 Power     Basis
@@ -337,7 +338,7 @@ six SRAMs                            14.0 mW   3.0 mW a 256x128, 1.0 mW a
                                                256x32, assumed
 top's own cells                      70.5 mW   the total less the two rows
                                                above
-total                                240.0 mW  sign-off (020)
+total                                240.0 mW  sign-off (021)
 ===================================  ========  ==============================
 
 Eight blocks draw about 1.8 W. The activity comes from a simulation without cell
@@ -398,9 +399,9 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 020, the build of commit 88133b7 with its
-stages from the routed repair on from 9a965eb) ended SIGNOFF PASS, with 30
-checks passed: setup +10.1 ps at SS, hold +6.4 ps at FF, slew, capacitance,
+The top's latest sign-off (run 021, one uninterrupted ``make signoff`` from a
+clean checkout of 1f91170, release 1.1) ended SIGNOFF PASS, with 30 checks
+passed: setup +10.1 ps at SS, hold +6.4 ps at FF, slew, capacitance,
 DRC, LVS, IR drop (2.05%) and equivalence included. The tile's ended SIGNOFF
 PASS as well. Every target of the specification that the project checks
 itself was met on the same build, the window of the ``clk`` registers of both

@@ -45,3 +45,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 020-top-eco-stop,2026-12-24,top,eco,,,,,,,,,88133b7,"routed repair stopped: EST-0104 inconsistent parasitics state at repair_design after the clock rebalance's direct edits"
 020-top-eco,2026-12-24,top,eco,10.1,0.0,6.4,0,0,91600,58580,6449,9a965eb,"estimate and extraction read again after the rebalance (60 links added, 170 swapped); 890 cells, 1482 nets, route from guides 0 violations; 1 flip-flop to RVT for hold"
 020-make-signoff,2026-12-24,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,9a965eb,"continued by hand from the routed repair; tile SIGNOFF PASS (28); top SIGNOFF PASS (30, record 17/17); every project check PASS; clock window 43.0/36.8 ps met; IR 2.05%"
+021-interrupted,2026-12-24,both,views,,,,,,,,,9a965eb,"make signoff from a clean checkout, stopped in the top's views when every run on the machine stopped (figures to there as run 020); make signoff again in the same checkout rewrote the tile's views and began the top's placement anew (date-based flow), stopped; stages now judged by content (flow/stage.py)"
+021-make-signoff,2026-12-24,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,1f91170,"make signoff from a clean checkout, uninterrupted, exit 0, 4 h 2 min 22 s; tile SIGNOFF PASS (28); top SIGNOFF PASS (30, record 17/17); every project check PASS; final database equal to run 020's; clock window 43.0/36.8 ps; IR 2.05%"

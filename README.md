@@ -7,7 +7,7 @@ product) sit under a top (`ganymede_mxu`) that holds the sequencer, the result
 merge, the checker with six SRAMs and a 32-bit AHB-Lite control port on an
 asynchronous 400 MHz clock. The array performs 384 MACs per cycle.
 
-![Routed top (run 020): two rows of eight tiles about the spine, rank A and the two banks of rank B in red, the SRAM bay at the east end](runs/020-top-routed.png)
+![Routed top (run 021): two rows of eight tiles about the spine, rank A and the two banks of rank B in red, the SRAM bay at the east end](runs/021-top-routed.png)
 
 The specification is in doc/specification.rst, the ports and registers in
 doc/interface.rst, notes for chip integration in doc/integration.rst and the
@@ -15,40 +15,32 @@ plan review in doc/design_review.rst.
 
 ## Status
 
-The tile `mxu_tile` is signed off. Its whole `signoff run` gave SIGNOFF PASS
-in runs/005, 013, 016, 017 and 020.
-
-The top `ganymede_mxu` gave SIGNOFF PASS (30 checks passed, the record among
-them) in run 020, and every target of the specification that the project
-checks with its own scripts was met in the same run, the clock window of both
-levels included (43.0 ps slow and 36.8 ps fast, limits 60 and 45). Run 020 is
-a `make signoff` from a clean checkout of 88133b7 whose routed repair stopped
-on a flow error (EST-0104 after the clock rebalance). The flow was fixed in
-9a965eb, and the chain was continued by hand from the routed repair on the
-same build (runs/020). Setup (+10.1 ps at SS), hold (+6.4 ps at FF), slew,
-capacitance, DRC, LVS, IR drop (2.05%, limit 2.5%) and equivalence pass at
-sign-off, and flat timing passes in both modes at both corners.
-
-An uninterrupted `make signoff` of the fixed flow has not ended yet, so the
-closure is not yet shown from one clean checkout, and release 1.0 is still
-the one of run 017 (below), which misses the clock window.
+Both levels are signed off against their specification. Run 021, one
+uninterrupted `make signoff` from a clean checkout of 1f91170 (4 h 2 min),
+gave SIGNOFF PASS for the tile `mxu_tile` (28 checks passed) and for the top
+`ganymede_mxu` (30 checks passed, the record among them), with the die-area
+goals of both levels, and every target that the project checks with its own
+scripts was met in the same run, the clock window of both levels included
+(43.0 ps slow and 36.8 ps fast, limits 60 and 45). Setup (+10.1 ps at SS),
+hold (+6.4 ps at FF), slew, capacitance, DRC, LVS, IR drop (2.05%, limit
+2.5%) and equivalence pass at sign-off, and flat timing passes in both modes
+at both corners. Nothing is in signoff/pending.
 
 ## Release
 
+Release 1.1 is commit 1f91170, tagged `v1.1`, built and signed off by run 021.
+
 | Level | Commit | Run | Verdict |
 |---|---|---|---|
-| `mxu_tile` | 2c9828d (`v1.0`) | runs/017, `make signoff` from a clean checkout | SIGNOFF PASS, 28 checks passed |
-| `ganymede_mxu` | 2c9828d (`v1.0`) | runs/017, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks passed (record 17 of 17) |
-| project checks | 2c9828d (`v1.0`) | runs/017 | all PASS but `clock-targets` (clock window 115.5 ps slow, 96.0 ps fast, limits 60 and 45), so `make signoff` exits 2 |
-| hand-off views | 2c9828d (`v1.0`) | runs/017, `make release-views RELEASE_RUN=017` | 22 views with a manifest, 3 marked as estimates (typical-only SRAM models) |
+| `mxu_tile` | 1f91170 (`v1.1`) | runs/021, `make signoff` from a clean checkout | SIGNOFF PASS, 28 checks passed |
+| `ganymede_mxu` | 1f91170 (`v1.1`) | runs/021, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks passed (record 17 of 17) |
+| project checks | 1f91170 (`v1.1`) | runs/021 | all PASS, `make signoff` exits 0 |
+| hand-off views | 1f91170 (`v1.1`) | runs/021, `make release-views RELEASE_RUN=021` | 22 views with a manifest, 3 marked as estimates (typical-only SRAM models) |
 
-In release 1.0 both levels give SIGNOFF PASS, but one target of the
-specification, the clock window, is missed, so that release is not signed off
-against its specification.
-Commits after `v1.0` carry the clock feeds and the routed clock rebalance
-(flow/ganymede_mxu/clock_feeds.tcl, clock_rebalance.tcl,
-pre_global_route.tcl), which meet the clock window in run 020 but are not part
-of the release.
+Release 1.0 (`v1.0`, 2c9828d, runs/017) gave SIGNOFF PASS at both levels but
+missed the clock window, so it was not signed off against its specification.
+Commits after 1f91170 change only how the flow decides which stages to run
+(flow/stage.py) and the documents, not the design or its scripts' results.
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -67,35 +59,35 @@ commit of each figure.
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
 | Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -47.9 ps (114 um spine, ranks held) | runs/006, runs/007 | 8f2584c, dcbe50a |
-| Top setup and hold after the tree | at least 0 | -68.1 ps on 14 endpoints (the rank gate's enable, met after global route), hold met (5,837 buffers); run 016 -93.4 ps | runs/020 | 88133b7 |
-| Top global-route overflow | 0 | 0 (20.02% usage) | runs/020 | 88133b7 |
-| Top setup after global route | at least 0 | +1.4 ps, hold met (165 more buffers); run 016 -9.3 ps | runs/020 | 88133b7 |
-| Top setup on the routed extraction, before the routed repair | at least 0 | -14.5 ps (tile 0 `in_feat[127]`), hold -8.3 ps; run 016 -9.4 and -28.3 ps | runs/020 | 88133b7 |
-| Slew on the routed extraction, before the routed repair | 0 pins over their limits | 1 pin (runs 016, 015, 014 and 013: 3, 25, 55 and 483) | runs/020 | 88133b7 |
-| SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/020 | 9a965eb |
+| Top setup and hold after the tree | at least 0 | -68.1 ps on 14 endpoints (the rank gate's enable, met after global route), hold met (5,837 buffers); run 016 -93.4 ps | runs/021 | 1f91170 |
+| Top global-route overflow | 0 | 0 (20.02% usage) | runs/021 | 1f91170 |
+| Top setup after global route | at least 0 | +1.4 ps, hold met (165 more buffers); run 016 -9.3 ps | runs/021 | 1f91170 |
+| Top setup on the routed extraction, before the routed repair | at least 0 | -14.5 ps (tile 0 `in_feat[127]`), hold -8.3 ps; run 016 -9.4 and -28.3 ps | runs/021 | 1f91170 |
+| Slew on the routed extraction, before the routed repair | 0 pins over their limits | 1 pin (runs 016, 015, 014 and 013: 3, 25, 55 and 483) | runs/021 | 1f91170 |
+| SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/021 | 1f91170 |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
-| Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/020 | 9a965eb |
+| Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/021 | 1f91170 |
 | Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 020: clean checkout of 88133b7 to the detailed route, stopped in the routed repair (EST-0104), continued by hand from that stage at 9a965eb, every check PASS; run 017 (release): 4 h 22 min 46 s uninterrupted, every check but the clock window; run 009: 3 h 32 min uninterrupted | runs/020, runs/017, runs/009 | 88133b7 and 9a965eb; 2c9828d; 3c2b4a1 |
-| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/020 | 88133b7 |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 17 of 17 (runs 016 and 017 likewise; run 013: SIGNOFF FAIL, slack and electrical open) | runs/020 | 9a965eb |
-| Top setup slack, sign-off, func SS | at least 0 | +10.1 ps (run 017: +11.3 ps; run 013: -52.9 ps on 168 endpoints) | runs/020 | 9a965eb |
-| Top hold slack, sign-off, FF | at least 0 | +6.4 ps (run 017: +6.2 ps; run 013: -9.8 ps) | runs/020 | 9a965eb |
-| Top static IR drop | 2.5% | sign-off 2.05% VDD, 1.90% VSS, worst among the delay links at column 7's tap (run 017: 1.37% and 1.44%) | runs/020 | 9a965eb |
-| Top detailed-route violations | 0 | 0 (39 min, 10 threads); the routed repair's route from guides 0 | runs/020 | 88133b7, 9a965eb |
-| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/020 | 9a965eb |
-| Top DRC | pass | pass (2,747 s) | runs/020 | 9a965eb |
-| Top power, workload | | 240.0 mW, 13.5 mW of it clock (SRAM power an estimate) | runs/020 | 9a965eb |
-| Scan shift on the routed netlists | every chain | 10 chains, 31,660 flip-flops, 4,626 cycles in both clock orders: PASS; tile 2 chains PASS | runs/020 | 9a965eb |
-| Flat timing, routed netlists with SPEF | setup and hold met | met in both modes at both corners: func setup +11.0 ps at SS, hold +6.4 ps at FF; no register unclocked | runs/020 | 9a965eb |
-| Top clock, `clk` registers, slow | mean at most 700 ps | 629.4 to 652.6 ps, mean 641.0 ps | `make clock-report-top`, runs/020 | 9a965eb |
-| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 43.0 ps slow, 36.8 ps fast (runs 016 and 017: 115.5 and 96.0) | `make clock-targets`, runs/020 | 9a965eb |
-| Top clock-pin slew, TT | at most 60 ps | 23.9 ps at worst (sign-off clocks PASS) | runs/020 | 9a965eb |
-| Top hold buffers | | 6,449: 5,837 after the tree, 165 at global route, 447 in the routed repair (run 017: 7,297) | runs/020 | 9a965eb |
-| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | met (sign-off electrical PASS; run 013: 483 pins over) | runs/020 | 9a965eb |
-| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/020 | 9a965eb |
+| Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 021: 4 h 2 min 22 s uninterrupted, exit 0, every check PASS; run 020 stopped in the routed repair (EST-0104) and was continued by hand; run 017 (release 1.0): every check but the clock window | runs/021, runs/020, runs/017 | 1f91170; 88133b7 and 9a965eb; 2c9828d |
+| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/021 | 1f91170 |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 17 of 17 (runs 016 and 017 likewise; run 013: SIGNOFF FAIL, slack and electrical open) | runs/021 | 1f91170 |
+| Top setup slack, sign-off, func SS | at least 0 | +10.1 ps (run 017: +11.3 ps; run 013: -52.9 ps on 168 endpoints) | runs/021 | 1f91170 |
+| Top hold slack, sign-off, FF | at least 0 | +6.4 ps (run 017: +6.2 ps; run 013: -9.8 ps) | runs/021 | 1f91170 |
+| Top static IR drop | 2.5% | sign-off 2.05% VDD, 1.90% VSS, worst among the delay links at column 7's tap (run 017: 1.37% and 1.44%) | runs/021 | 1f91170 |
+| Top detailed-route violations | 0 | 0 (42 min, 10 threads); the routed repair's route from guides 0 | runs/021 | 1f91170 |
+| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/021 | 1f91170 |
+| Top DRC | pass | pass (2,592 s) | runs/021 | 1f91170 |
+| Top power, workload | | 240.0 mW, 13.5 mW of it clock (SRAM power an estimate) | runs/021 | 1f91170 |
+| Scan shift on the routed netlists | every chain | 10 chains, 31,660 flip-flops, 4,626 cycles in both clock orders: PASS; tile 2 chains PASS | runs/021 | 1f91170 |
+| Flat timing, routed netlists with SPEF | setup and hold met | met in both modes at both corners: func setup +11.0 ps at SS, hold +6.4 ps at FF; no register unclocked | runs/021 | 1f91170 |
+| Top clock, `clk` registers, slow | mean at most 700 ps | 629.4 to 652.6 ps, mean 641.0 ps | `make clock-report-top`, runs/021 | 1f91170 |
+| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 43.0 ps slow, 36.8 ps fast (runs 016 and 017: 115.5 and 96.0) | `make clock-targets`, runs/021 | 1f91170 |
+| Top clock-pin slew, TT | at most 60 ps | 23.9 ps at worst (sign-off clocks PASS) | runs/021 | 1f91170 |
+| Top hold buffers | | 6,449: 5,837 after the tree, 165 at global route, 447 in the routed repair (run 017: 7,297) | runs/021 | 1f91170 |
+| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | met (sign-off electrical PASS; run 013: 483 pins over) | runs/021 | 1f91170 |
+| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/021 | 1f91170 |
 
 Known weaknesses:
 - Run 016's chain was stopped after the routed repair and continued by hand;
@@ -110,16 +102,13 @@ Known weaknesses:
 - The global route's estimate read rank A's broadcast as met in run 015 where
   the routed extraction read -88.1 ps: it is no judge of the last 100 ps on
   the spine's long nets.
-- Run 020's top build was continued by hand from the routed repair after the
-  flow fix of 9a965eb, so its figures come from two commits. An
-  uninterrupted `make signoff` of 9a965eb was started and has not ended.
 - The clock window is met through a routed rebalance that is tuned at the
   slow corner only (review row 69); the fast window has 8.2 ps to spare
   (36.8 ps against 45). Before the rebalance, the routed window with the
   feeds was 56.1 ps slow and 46.5 ps fast (runs/019).
 - Static IR drop rose from 1.44% to 2.05% (limit 2.5%) with the feeds and
   their delay chains, which stand together at the column taps. The worst
-  point of both nets lies among the links at column 7's tap (runs/020). No
+  point of both nets lies among the links at column 7's tap (runs/021). No
   change was tried.
 - The global-route estimate reads clock arrivals on long clock nets 136 to
   150 ps late against the routed extraction, so global route is no judge of
@@ -178,9 +167,12 @@ Closed in runs/020: the clock window of both levels (feed buffers at the
 taps and the routed clock rebalance, runs/018 to 020), with SIGNOFF PASS at
 both levels and every project check passing on the same build.
 
-Open: an uninterrupted `make signoff` of the current flow from a clean
-checkout, which run 020 was not (its top build was continued by hand from
-the routed repair), and a release from it. Nothing is in signoff/pending.
+Closed in runs/021: one uninterrupted `make signoff` from a clean checkout
+(1f91170) with SIGNOFF PASS at both levels and every project check passing,
+the figures of this README's table, and release 1.1 from it.
+
+Open: nothing in signoff/pending. The weaknesses above are listed, not
+targets missed.
 
 ## Tools
 
