@@ -126,6 +126,12 @@ Known weaknesses:
   through ASAP7's gate otherwise.
 - The scan shift simulation holds the functional inputs at 0 and checks a
   chain's clock only by running the two clocks in both orders.
+- The stage stamps came after run 021 and have not run in a whole `make
+  signoff`. They were tried on the tile's whole flow from an empty build
+  folder (results equal to run 021's, then every stage kept in a checkout
+  laid anew, and only the tree run again after its hook changed) and on a
+  copy of run 020's build in a checkout laid anew (every stage of both levels
+  kept, and the flow below found every result up to date).
 - A stage's inputs are listed by hand, so a file that a stage reads and its
   list lacks does not make it run again. The tile's GDS and SPEF carry the
   time they were written, so a tile finish that runs again makes the top's
