@@ -531,7 +531,66 @@ say so.
        beat before ``R + 4`` must be correct if present, and ``res_valid`` must
        be 0 from ``R + 4``.)
 
-9.2 Cases that no run exercises
+9.2 Event timing
+~~~~~~~~~~~~~~~~
+
+Whether two requests meet depends on the cycle in which each one acts inside the
+block. Those cycles are fixed, and are given below so that a testbench can aim a
+request at one of them. Edge ``n`` of a clock ends its cycle ``n``, so a value that
+a port holds in ``clk`` cycle ``P`` is sampled on ``clk`` edge ``P``. ``hclk`` edges
+are numbered in the same way. "The first ``clk`` edge after" an ``hclk`` edge is
+the first one that comes later in time. Each crossing passes two synchronizer
+stages, and the edges below assume that each stage takes its input on the first
+edge. A change that falls inside a stage's setup window may take one edge more.
+
+The ``clk`` side acts on the edges below. ``L`` is the port cycle of a loop's last
+beat, ``g`` and ``w`` the group and word of the sampled lane (section 5.2), and
+``I`` the idle port cycle (both valids 0, ``rst_n`` 1) that grants a step.
+
+==================================================  ==========================================
+Event                                               ``clk`` edge
+==================================================  ==========================================
+Sample opportunity of a loop with its first beat    ``F + 2``. A buffer counts as free if it
+in port cycle ``F``, and its SKIPPED event          was free before that edge.
+MISALIGNED event of port cycle ``P``                ``P + 2``
+Drained result of a sample picked up                ``L + 11 + 3g + w``
+Replay step granted by idle port cycle ``I``        ``I + 3``
+Compare, when ``I`` grants the replay's last step   ``I + 6``, if the drained result was picked
+                                                    up before that edge
+Buffer freed by a compare on edge ``C``             ``C``. It is still busy for an opportunity
+                                                    on edge ``C``.
+==================================================  ==========================================
+
+A replay starts on edge ``L + 4``, or on the edge after the compare of the replay
+before it if that comes later. From the third edge after its start it takes one
+step on each granted edge, and a grant before then is not used. The crossings
+act on the edges below. ``c`` and ``h`` stand for the first ``clk`` or
+``hclk`` edge after the edge that starts the row.
+
+===================================================  ==============================================
+Event                                                Edge
+===================================================  ==============================================
+INJECT whose data phase ends on ``hclk`` edge ``H``  armed on ``clk`` edge ``c + 2``. A compare
+                                                     on the same edge uses the arming in force
+                                                     before it.
+Event on ``clk`` edge ``C`` (compare, skip,          counted on ``hclk`` edge ``h + 2``. ``fault``
+misaligned cycle)                                    rises with MISMATCHES on that edge.
+Report of a mismatch compared on ``clk`` edge ``C``  reaches the record on ``hclk`` edge ``h + 2``
+                                                     (the same edge as its count), and is
+                                                     acknowledged on that edge
+Acknowledge raised on ``hclk`` edge ``A``            report valid falls on ``clk`` edge ``c + 2``
+Report valid fallen on ``clk`` edge ``V``            acknowledge falls on ``hclk`` edge ``h + 2``
+Acknowledge fallen on ``hclk`` edge ``A'``           the core sends a new report for a mismatch
+                                                     compared on ``clk`` edge ``c + 3`` or later
+``rst_n`` 0 in port cycle ``R``                      STATUS.CORE_RESET reads 1 in the data phase
+                                                     that ends on ``hclk`` edge ``h + 2`` and later
+CLEAR, APPLY or INJECT                               acts on the ``hclk`` edge that ends its data
+                                                     phase
+Read of a register                                   returns the value held before the edge that
+                                                     ends its data phase
+===================================================  ==============================================
+
+9.3 Cases that no run exercises
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rows above whose run is "none" are read from the RTL and the specification,
