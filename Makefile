@@ -8,19 +8,23 @@ PYTHON         ?= python3
 SIGNOFF        ?= signoff
 export FLOW_HOME
 
-.PHONY: all test test-model bench-tile bench-top flow-tile early-tile early-top clean
+.PHONY: all test test-model stage-inputs bench-tile bench-top flow-tile early-tile early-top clean
 all: test
 
 # A stage runs only when the content of its inputs or settings has changed
 # since its results were made: $(1) work folder, $(2) stage, $(3) results,
 # $(4) inputs, $(5) settings, $(6) command, $(7) results cleared before the
 # command when not all of $(3). The command names make through SUBMAKE, so
-# that make -n prints the line rather than running it.
-STAGE   = $(PYTHON) flow/stage.py
-SUBMAKE = $(MAKE) --no-print-directory
-staged  = if $(STAGE) fresh $(1) $(2) --values '$(5)' $(4); then :; else \
-              $(STAGE) clear $(1) $(2) --outputs '$(if $(7),$(7),$(3))' && $(6) && \
-              $(STAGE) record $(1) $(2) --outputs '$(3)' --values '$(5)' $(4); fi
+# that make -n prints the line rather than running it. Each stage first holds
+# every stage's input list against the files that the hooks read, and a list
+# that lacks one stops the build (flow/stage_inputs.py).
+STAGE        = $(PYTHON) flow/stage.py
+STAGE_INPUTS = $(PYTHON) flow/stage_inputs.py
+SUBMAKE      = $(MAKE) --no-print-directory
+staged       = $(STAGE_INPUTS) && \
+               if $(STAGE) fresh $(1) $(2) --values '$(5)' $(4); then :; else \
+                   $(STAGE) clear $(1) $(2) --outputs '$(if $(7),$(7),$(3))' && $(6) && \
+                   $(STAGE) record $(1) $(2) --outputs '$(3)' --values '$(5)' $(4); fi
 
 include $(wildcard flow/*/flow.mk)
 include flow/scan/scan.mk
@@ -32,6 +36,9 @@ include flow/release.mk
 # -----------------------------------------------------------------------------
 test-model:
 	$(PYTHON) -m pytest -q tests
+
+stage-inputs:
+	$(STAGE_INPUTS)
 
 bench-tile:
 	$(SIGNOFF) run signoff/mxu_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_mxu_tile_function
@@ -53,7 +60,7 @@ early-top: flow-tile
 	$(SIGNOFF) run signoff/ganymede_mxu.toml --early build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v \
 	    -D views=build/mxu_tile/abstract --out build/signoff/ci_ganymede_mxu_early
 
-test: test-model bench-tile bench-top early-tile early-top
+test: stage-inputs test-model bench-tile bench-top early-tile early-top
 
 # -----------------------------------------------------------------------------
 # Whole sign-off: both levels to GDS, the command, then the project's checks

@@ -189,10 +189,11 @@ kit and its fakeram views come from the flow's platform folder.
 
 ## Use
 
-- `make test` runs what CI runs: the model and script tests, `signoff run
-  --only lock,design,bench,mutants,coverage` at both levels, the tile flow through
-  placement with its floorplan check, `signoff run --early` on the placed tile,
-  and the top's synthesis with `signoff run --early` on its netlist.
+- `make test` runs what CI runs: the stage input check, the model and script
+  tests, `signoff run --only lock,design,bench,mutants,coverage` at both
+  levels, the tile flow through placement with its floorplan check, `signoff
+  run --early` on the placed tile, and the top's synthesis with `signoff run
+  --early` on its netlist.
 - `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` and
   `tile-views` take the tile to its hand-off views in build/views/mxu_tile.
 - `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`
@@ -210,7 +211,14 @@ kit and its fakeram views come from the flow's platform folder.
   checkout laid anew, or views written again with equal content, start from
   the first stage whose inputs differ. Each stage's inputs (sources, hook
   scripts, settings, the results of the stage before and the tile's views)
-  are listed in flow/mxu_tile/flow.mk and flow/ganymede_mxu/flow.mk.
+  are listed in flow/mxu_tile/flow.mk and flow/ganymede_mxu/flow.mk. Every
+  stage, and `make test` first of all, holds these lists against the hook
+  scripts that each config.mk names and the files that they source or open,
+  and stops when a list lacks one or a path cannot be worked out
+  (flow/stage_inputs.py). It does not follow the scripts that the routed
+  repair and the views run, and it sees neither reads through commands other
+  than `source`, `open` and `read_*` nor tool and PDK files (every SDC sources
+  /opt/signoff/sdc.tcl).
 - `make release-views` writes every hand-off view of both levels into
   build/release with a manifest of sizes, checksums, commands and runs.
 - `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing`,
