@@ -97,3 +97,37 @@ reason = "handshake levels and 4-bit Gray event counts, each bit through a two-s
 scheme = "reset"
 from   = ["fabric_reset_hold", "u_sequencer.core_rst_n"]
 reason = "hresetn from an hclk flop into the core's crossing state, and the port rank's rst_n into STATUS.CORE_RESET, each through a two-stage mxu_sync"
+
+# =============================================================================
+# Deliberate faults
+# =============================================================================
+
+[[fault]]
+name  = "read_after_apply"
+patch = "tests/cases/faults/read_after_apply.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "apply_in_reset_window"
+patch = "tests/cases/faults/apply_in_reset_window.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "command_after_hresetn"
+patch = "tests/cases/faults/command_after_hresetn.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "inject_across_core_reset"
+patch = "tests/cases/faults/inject_across_core_reset.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "inject_across_fabric_reset"
+patch = "tests/cases/faults/inject_across_fabric_reset.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "counter_read_on_growth"
+patch = "tests/cases/faults/counter_read_on_growth.patch"
+fails = "bench:run/test=bus_races,seed=11"
