@@ -48,7 +48,9 @@
       "tb/ganymede_mxu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/checker_races.mem"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
@@ -61,7 +63,8 @@
       "+test=misaligned +seed=7",
       "+test=replay +seed=8",
       "+test=inject +seed=9",
-      "+test=ahb +seed=10"
+      "+test=ahb +seed=10",
+      "+test=checker_races +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,3 +97,27 @@ reason = "handshake levels and 4-bit Gray event counts, each bit through a two-s
 scheme = "reset"
 from   = ["fabric_reset_hold", "u_sequencer.core_rst_n"]
 reason = "hresetn from an hclk flop into the core's crossing state, and the port rank's rst_n into STATUS.CORE_RESET, each through a two-stage mxu_sync"
+
+# =============================================================================
+# Deliberate faults
+# =============================================================================
+
+[[fault]]
+name  = "second_inject"
+patch = "tests/cases/faults/second_inject.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "inject_on_compare"
+patch = "tests/cases/faults/inject_on_compare.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "skip_keeps_pair"
+patch = "tests/cases/faults/skip_keeps_pair.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "opportunity_on_compare"
+patch = "tests/cases/faults/opportunity_on_compare.patch"
+fails = "bench:run/test=checker_races,seed=12"
