@@ -131,3 +131,23 @@ fails = "bench:run/test=bus_races,seed=11"
 name  = "counter_read_on_growth"
 patch = "tests/cases/faults/counter_read_on_growth.patch"
 fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "second_inject"
+patch = "tests/cases/faults/second_inject.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "inject_on_compare"
+patch = "tests/cases/faults/inject_on_compare.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "skip_keeps_pair"
+patch = "tests/cases/faults/skip_keeps_pair.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "opportunity_on_compare"
+patch = "tests/cases/faults/opportunity_on_compare.patch"
+fails = "bench:run/test=checker_races,seed=12"
