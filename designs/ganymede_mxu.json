@@ -61,7 +61,8 @@
       "+test=misaligned +seed=7",
       "+test=replay +seed=8",
       "+test=inject +seed=9",
-      "+test=ahb +seed=10"
+      "+test=ahb +seed=10",
+      "+test=record_races +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,3 +97,27 @@ reason = "handshake levels and 4-bit Gray event counts, each bit through a two-s
 scheme = "reset"
 from   = ["fabric_reset_hold", "u_sequencer.core_rst_n"]
 reason = "hresetn from an hclk flop into the core's crossing state, and the port rank's rst_n into STATUS.CORE_RESET, each through a two-stage mxu_sync"
+
+# =============================================================================
+# Deliberate faults
+# =============================================================================
+
+[[fault]]
+name  = "clear_on_count"
+patch = "tests/cases/faults/clear_on_count.patch"
+fails = "bench:run/test=record_races,seed=13"
+
+[[fault]]
+name  = "clear_one_apart"
+patch = "tests/cases/faults/clear_one_apart.patch"
+fails = "bench:run/test=record_races,seed=13"
+
+[[fault]]
+name  = "mismatch_record_full"
+patch = "tests/cases/faults/mismatch_record_full.patch"
+fails = "bench:run/test=record_races,seed=13"
+
+[[fault]]
+name  = "mismatch_report_crossing"
+patch = "tests/cases/faults/mismatch_report_crossing.patch"
+fails = "bench:run/test=record_races,seed=13"
