@@ -151,3 +151,23 @@ fails = "bench:run/test=checker_races,seed=12"
 name  = "opportunity_on_compare"
 patch = "tests/cases/faults/opportunity_on_compare.patch"
 fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "clear_on_count"
+patch = "tests/cases/faults/clear_on_count.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "clear_one_apart"
+patch = "tests/cases/faults/clear_one_apart.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "mismatch_record_full"
+patch = "tests/cases/faults/mismatch_record_full.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "mismatch_report_crossing"
+patch = "tests/cases/faults/mismatch_report_crossing.patch"
+fails = "bench:run/test=checker_races,seed=12"
