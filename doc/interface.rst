@@ -369,12 +369,19 @@ and it falls only through CLEAR or ``hresetn``. It is 0 during and after
 ~~~~~~~~~~~~
 
 Where two requests can meet on one register or resource, the outcome is as listed
-below. A read or write in the list has its address phase in the cycle after the
-data phase of the request before it (back to back). The last column names the
-run of the top's testbench (``+test=NAME``) that exercises the case, and "none"
-where no run does. The reference model (model/mxu_model.py) covers only the
-checker's sample rotation, skips, INJECT and first-fault record, and these rows
-say so.
+below. A read or write in the list has its address phase in the data phase of
+the request before it (back to back, as AHB pipelines them). The last column
+names the run of the top's testbench (``+test=NAME``) that exercises the case.
+The reference model (model/mxu_model.py) covers only the checker's sample
+rotation, skips, INJECT and first-fault record, and these rows say so.
+
+The runs ``bus_races`` and ``checker_races`` aim two requests at one edge by the
+timing of section 9.2, sweep the distance between them over a few cycles, and
+print the order that each trial met. Each case that they own counts the trials
+that reached it, and the run fails if a count is 0. ``checker_races`` also reads
+the model's expected event sequence for its trials (tests/cases/checker_races.mem,
+made by tests/checker_races_model.py) and compares every capture, skip and
+compare with it.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +412,7 @@ say so.
      - ``ahb``
    * - Read of STATUS right after an APPLY
      - Shows APPLY_PENDING at 1.
-     - none
+     - ``bus_races`` (back to back, and one cycle apart)
    * - APPLY near the first beat of a loop
      - The order is free. The loop runs with the old or the new configuration,
        not a mix, and once a loop has run with the new one no later loop runs
@@ -420,7 +427,8 @@ say so.
      - ``core_reset``
    * - APPLY accepted after ``rst_n`` falls, before STATUS.CORE_RESET rises
      - OKAY. The APPLY stays pending and is carried out after the core reset.
-     - none
+     - ``bus_races`` (APPLY at five offsets from the rise of CORE_RESET, OKAY
+       before it and ERROR from it, with the loops after the reset)
    * - APPLY or INJECT while STATUS.CORE_RESET is 1
      - ERROR.
      - ``core_reset``
@@ -434,66 +442,78 @@ say so.
        ``hresetn`` ends
      - ERROR, because STATUS.CORE_RESET reads 1 until the end of the next
        cycle. Other transfers in that cycle are served.
-     - ``fabric_reset`` (PATTERN written and read in that cycle), none for
-       APPLY and INJECT
+     - ``fabric_reset`` (PATTERN written and read in that cycle),
+       ``bus_races`` (APPLY and INJECT in that cycle and in the next)
    * - INJECT while an INJECT is pending
      - ERROR.
      - ``inject``
    * - INJECT armed, then a second INJECT armed before any compare completes
      - The second adds nothing. One compare is inverted.
-     - none (model: ``Checker.inject``)
+     - ``checker_races`` (second arming during a held replay and before a
+       loop), model: ``Checker.inject``
    * - INJECT armed in the ``clk`` cycle in which a compare completes
      - That compare uses the arming in force before it, so it is inverted only
        if an earlier INJECT was armed. The new arming applies to the next
        compare.
-     - none (``inject`` arms between two compares, not on one)
+     - ``checker_races`` (compare one edge before, on and after the arming,
+       with and without an earlier arming)
    * - INJECT armed, or pending, when ``rst_n`` is asserted
      - Discarded unless a compare has used it. The handshake still completes and
        INJECT_PENDING falls.
-     - none
+     - ``bus_races`` (armed before ``rst_n`` falls, and armed at edges from
+       ``R - 2`` to ``R + 6``)
    * - INJECT armed when ``hresetn`` is asserted
      - Discarded. No compare is inverted afterwards.
      - ``fabric_reset``
    * - INJECT pending when ``hresetn`` is asserted
      - Discarded.
-     - none
+     - ``bus_races`` (``hresetn`` one to six cycles after the INJECT, with
+       INJECT_PENDING read 1 just before)
    * - CLEAR on the edge on which a new mismatch is counted
      - ``fault`` stays 1. The record is emptied and then filled by the new
        mismatch's report if it arrives on that edge or later.
-     - none
+     - ``checker_races`` (CLEAR aimed at the count's edge)
    * - CLEAR one cycle apart from a new mismatch
-     - The order is free. The count and the report of one mismatch cross
-       separately and may reach the fabric side one cycle apart. A CLEAR between
-       them leaves either ``fault`` 1 with an empty record, or ``fault`` 0 with the
-       new record and MISMATCHES grown. Software compares MISMATCHES before and
-       after CLEAR to see such a mismatch.
-     - none
+     - The order is free. With the count and the report on one edge
+       (section 9.2), a CLEAR one cycle before leaves ``fault`` 1 and the new
+       record, and a CLEAR one cycle after leaves ``fault`` 0 and an empty
+       record. Where a synchronizer stage takes one edge more, the count and
+       the report reach the fabric side one cycle apart, and a CLEAR between
+       them leaves either ``fault`` 1 with an empty record, or ``fault`` 0 with
+       the new record. MISMATCHES grows by one in every order, so software
+       compares it before and after CLEAR to see such a mismatch.
+     - ``checker_races`` (CLEAR one and two edges before and after the count;
+       the split arrival is not reached in simulation)
    * - CLEAR with events counted
      - The counters keep their values.
      - ``inject``
    * - Mismatch while the record holds a fault
      - Counted in MISMATCHES. The record keeps the first fault.
-     - none (model: ``Checker.compare``)
+     - ``checker_races``, model: ``Checker.compare``
    * - Mismatch whose compare completes while the report of the previous
        mismatch is still crossing
      - Counted in MISMATCHES, and ``fault`` is set, but no report is sent, so an
        empty record stays empty.
-     - none
+     - ``checker_races`` (second compare from three edges inside to two edges
+       outside the report's handshake)
    * - Read of a counter on the edge on which it grows
      - Returns the value before the event. The next read shows it.
-     - none
+     - ``bus_races`` (MISMATCHES read back to back, with ``fault`` marking
+       the edge)
    * - Up to three events of one class in one ``hclk`` cycle
      - Each is counted once.
      - ``misaligned`` (runs of 10 and 4 misaligned cycles, counted exactly)
    * - Sample opportunity while both replay buffers are busy
      - SKIPPED counts one. The tile and lane rotation does not advance.
      - ``standing`` (12-beat loops back to back, with CHECKS, MISMATCHES and
-       SKIPPED summed against the opportunities), none for the rotation
-       (model: ``Checker.start_loop``)
+       SKIPPED summed against the opportunities), ``checker_races`` (the
+       sample after one and after two skips takes the skipped pair), model:
+       ``Checker.start_loop``
    * - Sample opportunity in the cycle in which a compare frees a buffer
      - The buffer is still busy in that cycle, so the sample is skipped if the
        other buffer is busy too.
-     - none
+     - ``checker_races`` (opportunity from two edges before to two edges after
+       the compare)
    * - Capture write and replay read on one buffer
      - They never meet. A buffer is written only on accepted beats and read only
        in cycles with both valids low, and a misaligned cycle neither writes
@@ -582,35 +602,29 @@ Acknowledge raised on ``hclk`` edge ``A``            report valid falls on ``clk
 Report valid fallen on ``clk`` edge ``V``            acknowledge falls on ``hclk`` edge ``h + 2``
 Acknowledge fallen on ``hclk`` edge ``A'``           the core sends a new report for a mismatch
                                                      compared on ``clk`` edge ``c + 3`` or later
-``rst_n`` 0 in port cycle ``R``                      STATUS.CORE_RESET reads 1 in the data phase
-                                                     that ends on ``hclk`` edge ``h + 2`` and later
+``rst_n`` 0 in port cycle ``R``                      STATUS.CORE_RESET is 1 from ``hclk`` cycle
+                                                     ``h + 2``. A read, or the first data-phase
+                                                     cycle of an APPLY or INJECT, that ends on
+                                                     edge ``h + 2`` or later sees it.
 CLEAR, APPLY or INJECT                               acts on the ``hclk`` edge that ends its data
                                                      phase
 Read of a register                                   returns the value held before the edge that
                                                      ends its data phase
 ===================================================  ==============================================
 
-9.3 Cases that no run exercises
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+9.3 Cases that no run reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rows above whose run is "none" are read from the RTL and the specification,
-and the testbench does not exercise them as such. They are the following:
+Every row of section 9.1 names a run. The orders below are stated from the
+specification and the RTL but are not reached, because the RTL and gate-level
+simulations take every synchronizer input on the first edge:
 
-- STATUS read right after an APPLY,
-- APPLY accepted between the fall of ``rst_n`` and the rise of STATUS.CORE_RESET,
-- APPLY or INJECT in the first cycle after ``hresetn`` ends,
-- a second INJECT armed before a compare, and an INJECT armed on the cycle of a
-  compare,
-- INJECT armed or pending across ``rst_n``, and pending across ``hresetn``,
-- CLEAR on, or one cycle apart from, a counted mismatch,
-- a mismatch while the record is full, and one while the previous report is
-  still crossing,
-- a counter read on the edge on which it grows,
-- the rotation after a skipped sample, and a sample opportunity on the cycle of
-  a compare.
+- a count and a report of one mismatch that reach the fabric side one cycle
+  apart, with a CLEAR between them,
+- any request whose crossing takes one edge more than section 9.2 gives.
 
-The model tests (tests/test_model.py) cover the rotation after a skip, one
-inversion for each INJECT, and the record kept until CLEAR, on the model alone.
+The runs count a trial whose two edges lie within 50 ps of each other apart and
+do not judge it.
 
 10 Resets
 ---------
