@@ -39,8 +39,12 @@ Release 1.1 is commit 1f91170, tagged `v1.1`, built and signed off by run 021.
 
 Release 1.0 (`v1.0`, 2c9828d, runs/017) gave SIGNOFF PASS at both levels but
 missed the clock window, so it was not signed off against its specification.
-Commits after 1f91170 change only how the flow decides which stages to run
-(flow/stage.py) and the documents, not the design or its scripts' results.
+Commits after 1f91170 change no design file and no flow result. They judge
+stages by the content of their inputs (flow/stage.py), hold each stage's
+input list against its hook scripts (flow/stage_inputs.py), and add two bench
+runs that reach every meeting of requests of the interface's outcome table,
+each with a deliberate fault that the sign-off's faults check plants
+(runs/022).
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -67,8 +71,11 @@ commit of each figure.
 | SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/021 | 1f91170 |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
 | Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/021 | 1f91170 |
-| Coverage, top bench | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` | 8f2584c |
-| Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` | 8f2584c |
+| Interface outcome rows with a bench run (Interface, section 9.1) | every row | 38 of 38 in 12 runs; the 14 rows without a run in release 1.1 reached 2 to 11 times each | runs/022 | 59277b8 |
+| Deliberate faults, top (`signoff --only faults`) | each caught | 14 of 14 caught, each by its own run | runs/022 | 59277b8 |
+| Coverage, top bench | 90% lines and branches | 100% of 492 lines, 100% of 202 branches | runs/022 | 59277b8 |
+| Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/022 | 59277b8 |
+| Top gatesim, 12 runs on the synthesized and final netlists | pass | 24 of 24 (run 021's netlists) | runs/022 | 59277b8 |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
 | Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 021: 4 h 2 min 22 s uninterrupted, exit 0, every check PASS; run 020 stopped in the routed repair (EST-0104) and was continued by hand; run 017 (release 1.0): every check but the clock window | runs/021, runs/020, runs/017 | 1f91170; 88133b7 and 9a965eb; 2c9828d |
 | Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/021 | 1f91170 |
@@ -126,6 +133,12 @@ Known weaknesses:
   through ASAP7's gate otherwise.
 - The scan shift simulation holds the functional inputs at 0 and checks a
   chain's clock only by running the two clocks in both orders.
+- The interface cases' runs check the compare, the arming and the sample
+  opportunity against each other and against the event timing, since no
+  port shows them, so a change that moved two of them by the same number of
+  edges would pass. Simulation takes every synchronizer input on the first
+  edge, so a CLEAR between a count and a report that arrive apart is not
+  reached (runs/022).
 - The stage stamps came after run 021 and have not run in a whole `make
   signoff`. They were tried on the tile's whole flow from an empty build
   folder (results equal to run 021's, then every stage kept in a checkout
@@ -177,7 +190,12 @@ Closed in runs/021: one uninterrupted `make signoff` from a clean checkout
 (1f91170) with SIGNOFF PASS at both levels and every project check passing,
 the figures of this README's table, and release 1.1 from it.
 
-Open: nothing in signoff/pending. The weaknesses above are listed, not
+Closed in runs/022: a bench run for every row of the interface's outcome
+table, with the event timing that aims them (Interface, section 9.2), and a
+deliberate fault for each of the fourteen new cases, all caught.
+
+Open: release 1.2, one `make signoff` from a clean checkout of the commit
+with the new runs, then its views and tag. Nothing in signoff/pending. The weaknesses above are listed, not
 targets missed.
 
 ## Tools
