@@ -399,9 +399,10 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 021, one uninterrupted ``make signoff`` from a
-clean checkout of 1f91170, release 1.1) ended SIGNOFF PASS, with 30 checks
-passed: setup +10.1 ps at SS, hold +6.4 ps at FF, slew, capacitance,
+The top's latest sign-off (run 023, one uninterrupted ``make signoff`` from a
+clean checkout of 85741e2, release 1.2, whose layout equals release 1.1's)
+ended SIGNOFF PASS, with 31 checks passed: setup +10.1 ps at SS, hold +6.4 ps
+at FF, slew, capacitance,
 DRC, LVS, IR drop (2.05%) and equivalence included. The tile's ended SIGNOFF
 PASS as well. Every target of the specification that the project checks
 itself was met on the same build, the window of the ``clk`` registers of both

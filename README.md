@@ -7,7 +7,7 @@ product) sit under a top (`ganymede_mxu`) that holds the sequencer, the result
 merge, the checker with six SRAMs and a 32-bit AHB-Lite control port on an
 asynchronous 400 MHz clock. The array performs 384 MACs per cycle.
 
-![Routed top (run 021): two rows of eight tiles about the spine, rank A and the two banks of rank B in red, the SRAM bay at the east end](runs/021-top-routed.png)
+![Routed top (run 023): two rows of eight tiles about the spine, rank A and the two banks of rank B in red, the SRAM bay at the east end](runs/023-top-routed.png)
 
 The specification is in doc/specification.rst, the ports and registers in
 doc/interface.rst, notes for chip integration in doc/integration.rst and the
@@ -15,36 +15,46 @@ plan review in doc/design_review.rst.
 
 ## Status
 
-Both levels are signed off against their specification. Run 021, one
-uninterrupted `make signoff` from a clean checkout of 1f91170 (4 h 2 min),
-gave SIGNOFF PASS for the tile `mxu_tile` (28 checks passed) and for the top
-`ganymede_mxu` (30 checks passed, the record among them), with the die-area
+Both levels are signed off against their specification. Run 023, one
+uninterrupted `make signoff` from a clean checkout of 85741e2 with an empty
+build folder (3 h 40 min), gave SIGNOFF PASS for the tile `mxu_tile` (28
+checks passed) and for the top `ganymede_mxu` (31 checks passed, the record
+and the fourteen deliberate faults among them), with the die-area
 goals of both levels, and every target that the project checks with its own
 scripts was met in the same run, the clock window of both levels included
 (43.0 ps slow and 36.8 ps fast, limits 60 and 45). Setup (+10.1 ps at SS),
 hold (+6.4 ps at FF), slew, capacitance, DRC, LVS, IR drop (2.05%, limit
 2.5%) and equivalence pass at sign-off, and flat timing passes in both modes
-at both corners. Nothing is in signoff/pending.
+at both corners. Every database of both levels, stage by stage, equals run
+021's (release 1.1) byte for byte, so every figure of the table below is
+also run 021's. The top's bench has twelve runs, which reach every row of
+the interface's outcome table (runs/022). Nothing is in signoff/pending.
 
 ## Release
 
-Release 1.1 is commit 1f91170, tagged `v1.1`, built and signed off by run 021.
+Release 1.2 is commit 85741e2, tagged `v1.2`, built and signed off by run 023.
+Its layout equals release 1.1's: the final databases of both levels have the
+SHA-256 sums of run 021's (top a39e96eb7a6b0bdd..., tile e3b27d5ce8ed852e...,
+runs/023).
 
 | Level | Commit | Run | Verdict |
 |---|---|---|---|
-| `mxu_tile` | 1f91170 (`v1.1`) | runs/021, `make signoff` from a clean checkout | SIGNOFF PASS, 28 checks passed |
-| `ganymede_mxu` | 1f91170 (`v1.1`) | runs/021, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks passed (record 17 of 17) |
-| project checks | 1f91170 (`v1.1`) | runs/021 | all PASS, `make signoff` exits 0 |
-| hand-off views | 1f91170 (`v1.1`) | runs/021, `make release-views RELEASE_RUN=021` | 22 views with a manifest, 3 marked as estimates (typical-only SRAM models) |
+| `mxu_tile` | 85741e2 (`v1.2`) | runs/023, `make signoff` from a clean checkout | SIGNOFF PASS, 28 checks passed |
+| `ganymede_mxu` | 85741e2 (`v1.2`) | runs/023, `make signoff` from a clean checkout | SIGNOFF PASS, 31 checks passed (record 17 of 17, faults 14 of 14) |
+| project checks | 85741e2 (`v1.2`) | runs/023 | all PASS, `make signoff` exits 0 |
+| hand-off views | 85741e2 (`v1.2`) | runs/023, `make release-views RELEASE_RUN=023` | 22 views with a manifest, 3 marked as estimates (typical-only SRAM models) |
+
+Release 1.1 (`v1.1`, 1f91170, runs/021) has the same layout and a bench of ten
+runs.
 
 Release 1.0 (`v1.0`, 2c9828d, runs/017) gave SIGNOFF PASS at both levels but
 missed the clock window, so it was not signed off against its specification.
-Commits after 1f91170 change no design file and no flow result. They judge
-stages by the content of their inputs (flow/stage.py), hold each stage's
-input list against its hook scripts (flow/stage_inputs.py), and add two bench
-runs that reach every meeting of requests of the interface's outcome table,
-each with a deliberate fault that the sign-off's faults check plants
-(runs/022).
+Release 1.2 changes no design file and no flow result against release 1.1.
+It judges stages by the content of their inputs (flow/stage.py), holds each
+stage's input list against its hook scripts (flow/stage_inputs.py), and adds
+two bench runs that reach every meeting of requests of the interface's
+outcome table, each with a deliberate fault that the sign-off's faults check
+plants (runs/022).
 
 The table gives the targets against what has been measured, with the run and
 commit of each figure.
@@ -63,38 +73,38 @@ commit of each figure.
 | Tile aspect (width:height) | 1.5 | 1.491 | runs/005 | 58b1611 |
 | Tile detailed-route violations | 0 | 0 | runs/005 | 58b1611 |
 | Top placed setup WNS, slow corner | at least -47 ps | -42.3 ps (96 um spine); -47.9 ps (114 um spine, ranks held) | runs/006, runs/007 | 8f2584c, dcbe50a |
-| Top setup and hold after the tree | at least 0 | -68.1 ps on 14 endpoints (the rank gate's enable, met after global route), hold met (5,837 buffers); run 016 -93.4 ps | runs/021 | 1f91170 |
-| Top global-route overflow | 0 | 0 (20.02% usage) | runs/021 | 1f91170 |
-| Top setup after global route | at least 0 | +1.4 ps, hold met (165 more buffers); run 016 -9.3 ps | runs/021 | 1f91170 |
-| Top setup on the routed extraction, before the routed repair | at least 0 | -14.5 ps (tile 0 `in_feat[127]`), hold -8.3 ps; run 016 -9.4 and -28.3 ps | runs/021 | 1f91170 |
-| Slew on the routed extraction, before the routed repair | 0 pins over their limits | 1 pin (runs 016, 015, 014 and 013: 3, 25, 55 and 483) | runs/021 | 1f91170 |
-| SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/021 | 1f91170 |
+| Top setup and hold after the tree | at least 0 | -68.1 ps on 14 endpoints (the rank gate's enable, met after global route), hold met (5,837 buffers); run 016 -93.4 ps | runs/023 | 85741e2 |
+| Top global-route overflow | 0 | 0 (20.02% usage) | runs/023 | 85741e2 |
+| Top setup after global route | at least 0 | +1.4 ps, hold met (165 more buffers); run 016 -9.3 ps | runs/023 | 85741e2 |
+| Top setup on the routed extraction, before the routed repair | at least 0 | -14.5 ps (tile 0 `in_feat[127]`), hold -8.3 ps; run 016 -9.4 and -28.3 ps | runs/023 | 85741e2 |
+| Slew on the routed extraction, before the routed repair | 0 pins over their limits | 1 pin (runs 016, 015, 014 and 013: 3, 25, 55 and 483) | runs/023 | 85741e2 |
+| SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/023 | 85741e2 |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
-| Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/021 | 1f91170 |
+| Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/023 | 85741e2 |
 | Interface outcome rows with a bench run (Interface, section 9.1) | every row | 38 of 38 in 12 runs; the 14 rows without a run in release 1.1 reached 2 to 11 times each | runs/022 | 59277b8 |
 | Deliberate faults, top (`signoff --only faults`) | each caught | 14 of 14 caught, each by its own run | runs/022 | 59277b8 |
 | Coverage, top bench | 90% lines and branches | 100% of 492 lines, 100% of 202 branches | runs/022 | 59277b8 |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/022 | 59277b8 |
 | Top gatesim, 12 runs on the synthesized and final netlists | pass | 24 of 24 (run 021's netlists) | runs/022 | 59277b8 |
 | Mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/005 | 58b1611 |
-| Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 021: 4 h 2 min 22 s uninterrupted, exit 0, every check PASS; run 020 stopped in the routed repair (EST-0104) and was continued by hand; run 017 (release 1.0): every check but the clock window | runs/021, runs/020, runs/017 | 1f91170; 88133b7 and 9a965eb; 2c9828d |
-| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/021 | 1f91170 |
-| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 17 of 17 (runs 016 and 017 likewise; run 013: SIGNOFF FAIL, slack and electrical open) | runs/021 | 1f91170 |
-| Top setup slack, sign-off, func SS | at least 0 | +10.1 ps (run 017: +11.3 ps; run 013: -52.9 ps on 168 endpoints) | runs/021 | 1f91170 |
-| Top hold slack, sign-off, FF | at least 0 | +6.4 ps (run 017: +6.2 ps; run 013: -9.8 ps) | runs/021 | 1f91170 |
-| Top static IR drop | 2.5% | sign-off 2.05% VDD, 1.90% VSS, worst among the delay links at column 7's tap (run 017: 1.37% and 1.44%) | runs/021 | 1f91170 |
-| Top detailed-route violations | 0 | 0 (42 min, 10 threads); the routed repair's route from guides 0 | runs/021 | 1f91170 |
-| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/021 | 1f91170 |
-| Top DRC | pass | pass (2,592 s) | runs/021 | 1f91170 |
-| Top power, workload | | 240.0 mW, 13.5 mW of it clock (SRAM power an estimate) | runs/021 | 1f91170 |
-| Scan shift on the routed netlists | every chain | 10 chains, 31,660 flip-flops, 4,626 cycles in both clock orders: PASS; tile 2 chains PASS | runs/021 | 1f91170 |
-| Flat timing, routed netlists with SPEF | setup and hold met | met in both modes at both corners: func setup +11.0 ps at SS, hold +6.4 ps at FF; no register unclocked | runs/021 | 1f91170 |
-| Top clock, `clk` registers, slow | mean at most 700 ps | 629.4 to 652.6 ps, mean 641.0 ps | `make clock-report-top`, runs/021 | 1f91170 |
-| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 43.0 ps slow, 36.8 ps fast (runs 016 and 017: 115.5 and 96.0) | `make clock-targets`, runs/021 | 1f91170 |
-| Top clock-pin slew, TT | at most 60 ps | 23.9 ps at worst (sign-off clocks PASS) | runs/021 | 1f91170 |
-| Top hold buffers | | 6,449: 5,837 after the tree, 165 at global route, 447 in the routed repair (run 017: 7,297) | runs/021 | 1f91170 |
-| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | met (sign-off electrical PASS; run 013: 483 pins over) | runs/021 | 1f91170 |
-| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/021 | 1f91170 |
+| Whole `make signoff` from a clean checkout | both levels to GDS, every check | run 023: 3 h 40 min 12 s uninterrupted from an empty build folder, exit 0, every check PASS, every stage's database equal to run 021's; run 021: 4 h 2 min 22 s; run 020 stopped in the routed repair (EST-0104) and was continued by hand; run 017 (release 1.0): every check but the clock window | runs/023, runs/021, runs/020, runs/017 | 85741e2; 1f91170; 88133b7 and 9a965eb; 2c9828d |
+| Tile sign-off in that run | SIGNOFF PASS | SIGNOFF PASS, figures as runs/005 | runs/023 | 85741e2 |
+| Top sign-off (`signoff run signoff/ganymede_mxu.toml`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, record 17 of 17, faults 14 of 14 (run 021: 30 checks, no faults; runs 016 and 017 likewise; run 013: SIGNOFF FAIL, slack and electrical open) | runs/023 | 85741e2 |
+| Top setup slack, sign-off, func SS | at least 0 | +10.1 ps (run 017: +11.3 ps; run 013: -52.9 ps on 168 endpoints) | runs/023 | 85741e2 |
+| Top hold slack, sign-off, FF | at least 0 | +6.4 ps (run 017: +6.2 ps; run 013: -9.8 ps) | runs/023 | 85741e2 |
+| Top static IR drop | 2.5% | sign-off 2.05% VDD, 1.90% VSS, worst among the delay links at column 7's tap (run 017: 1.37% and 1.44%) | runs/023 | 85741e2 |
+| Top detailed-route violations | 0 | 0 (31.5 min, 10 threads); the routed repair's route from guides 0 | runs/023 | 85741e2 |
+| Top grid, LVS, macros, equiv, rtl, gatesim | pass | pass | runs/023 | 85741e2 |
+| Top DRC | pass | pass (2,602 s) | runs/023 | 85741e2 |
+| Top power, workload | | 240.0 mW, 13.5 mW of it clock (SRAM power an estimate) | runs/023 | 85741e2 |
+| Scan shift on the routed netlists | every chain | 10 chains, 31,660 flip-flops, 4,626 cycles in both clock orders: PASS; tile 2 chains PASS | runs/023 | 85741e2 |
+| Flat timing, routed netlists with SPEF | setup and hold met | met in both modes at both corners: func setup +11.0 ps at SS, hold +6.4 ps at FF; no register unclocked | runs/023 | 85741e2 |
+| Top clock, `clk` registers, slow | mean at most 700 ps | 629.4 to 652.6 ps, mean 641.0 ps | `make clock-report-top`, runs/023 | 85741e2 |
+| Top clock window of both levels | 60 ps slow, 45 ps fast (40 ps until review row 51) | 43.0 ps slow, 36.8 ps fast (runs 016 and 017: 115.5 and 96.0) | `make clock-targets`, runs/023 | 85741e2 |
+| Top clock-pin slew, TT | at most 60 ps | 23.9 ps at worst (sign-off clocks PASS) | runs/023 | 85741e2 |
+| Top hold buffers | | 6,449: 5,837 after the tree, 165 at global route, 447 in the routed repair (run 017: 7,297) | runs/023 | 85741e2 |
+| Top slew, SS | at most 0.32 ns, tile inputs 0.06 ns | met (sign-off electrical PASS; run 013: 483 pins over) | runs/023 | 85741e2 |
+| Top channels, orientations, pin sides, supply layers | plan | 7.977 um channels, R0 and MX rows, every port on its side, M8 and M9 straps of both nets | `make final-top final-supply`, runs/023 | 85741e2 |
 
 Known weaknesses:
 - Run 016's chain was stopped after the routed repair and continued by hand;
@@ -115,7 +125,7 @@ Known weaknesses:
   feeds was 56.1 ps slow and 46.5 ps fast (runs/019).
 - Static IR drop rose from 1.44% to 2.05% (limit 2.5%) with the feeds and
   their delay chains, which stand together at the column taps. The worst
-  point of both nets lies among the links at column 7's tap (runs/021). No
+  point of both nets lies among the links at column 7's tap (runs/023). No
   change was tried.
 - The global-route estimate reads clock arrivals on long clock nets 136 to
   150 ps late against the routed extraction, so global route is no judge of
@@ -139,14 +149,16 @@ Known weaknesses:
   edges would pass. Simulation takes every synchronizer input on the first
   edge, so a CLEAR between a count and a report that arrive apart is not
   reached (runs/022).
-- The stage stamps came after run 021 and have not run in a whole `make
-  signoff`. They were tried on the tile's whole flow from an empty build
-  folder (results equal to run 021's, then every stage kept in a checkout
-  laid anew, and only the tree run again after its hook changed) and on a
-  copy of run 020's build in a checkout laid anew (every stage of both levels
-  kept, and the flow below found every result up to date).
-- A stage's inputs are listed by hand, so a file that a stage reads and its
-  list lacks does not make it run again. The tile's GDS and SPEF carry the
+- The stage stamps ran in a whole `make signoff` only from an empty build
+  folder (run 023), where every stage runs. A kept build, a checkout laid
+  anew over a finished build folder, was tried on the tile's whole flow and
+  on a copy of run 020's build (every stage kept), not in a whole `make
+  signoff`.
+- A stage's inputs are listed by hand. The build holds each list against the
+  hook scripts and the files they source or open, but not against the
+  routed repair's and the views' own scripts or reads through other commands,
+  so such a file missing from a list does not make its stage run again.
+  The tile's GDS and SPEF carry the
   time they were written, so a tile finish that runs again makes the top's
   repair and finish run again even where the layout is unchanged.
 - The tile is 23% under the planned 26,000 cells (runs/002). The planned size
@@ -194,8 +206,12 @@ Closed in runs/022: a bench run for every row of the interface's outcome
 table, with the event timing that aims them (Interface, section 9.2), and a
 deliberate fault for each of the fourteen new cases, all caught.
 
-Open: release 1.2, one `make signoff` from a clean checkout of the commit
-with the new runs, then its views and tag. Nothing in signoff/pending. The weaknesses above are listed, not
+Closed in runs/023: release 1.2 (`v1.2`, 85741e2), one uninterrupted `make
+signoff` from a clean checkout with an empty build folder, with SIGNOFF PASS
+at both levels, the faults check among the top's, every project check
+passing, and a layout equal to release 1.1's; its hand-off views.
+
+Open: nothing in signoff/pending. The weaknesses above are listed, not
 targets missed.
 
 ## Tools
