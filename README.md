@@ -81,7 +81,7 @@ commit of each figure.
 | SLVT share per level | at most 25% | PASS on the final netlists (58,580 top cells) | `make final-slvt-tile final-slvt-top`, runs/023 | 85741e2 |
 | Tile cells (planned 26,000) | size bar 1.5 x 52,000 | 19,899 synthesized | runs/002 | 9e32041 |
 | Port to tap latency | at most 5 cycles | 5 edges for every tile and port group, routed netlists with rank B | `make port-to-tap`, runs/023 | 85741e2 |
-| Interface outcome rows with a bench run (Interface, section 9.1) | every row | 38 of 38 in 12 runs; the 14 rows without a run in release 1.1 reached 2 to 11 times each | runs/022 | 59277b8 |
+| Interface outcome rows with a bench run (Interface, section 9.1) | every row | 38 of 38 in 12 runs; the 14 rows without a run in release 1.1 reached 1 to 11 times each, 6 by `bus_races` and 8 by `checker_races`; run 023 passed the same bench | runs/022, runs/023 | 59277b8, 85741e2 |
 | Deliberate faults, top (`signoff --only faults`) | each caught | 14 of 14 caught, each by its own run | runs/022 | 59277b8 |
 | Coverage, top bench | 90% lines and branches | 100% of 492 lines, 100% of 202 branches | runs/022 | 59277b8 |
 | Mutants, top bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | runs/022 | 59277b8 |
