@@ -15,12 +15,13 @@ AHB-Lite slave with a ``fault`` output to the safety manager. Its ports and
 registers are given in the ganymede-mxu Interface, and its design in the
 ganymede-mxu Specification.
 
-Each figure in these notes is marked with its run. Run 009 is the first whole
-build of both levels from a clean checkout (commit 3c2b4a1), in which the tile
-signed off (SIGNOFF PASS). Run 011 is the top's latest build (the flow files of
-commit e4993eb, on the tile views of run 009), with the clock trunk, the new
-grid and the tiles' chains in the RTL. Its sign-off ended SIGNOFF OPEN, with
-the misses of section 11, so the block is not signed off.
+Each figure in these notes is marked with its run. Release 1.2 (commit
+85741e2) was built and signed off by run 023, one uninterrupted ``make
+signoff`` from a clean checkout with an empty build folder, which gave
+SIGNOFF PASS at both levels with every project check passing. Its layout
+equals that of release 1.1 (run 021) byte for byte. Figures marked with an
+earlier run come from a build whose layout of that level was the same or
+whose figure has not been measured again, as each table states.
 
 2 Hand-off views
 ----------------
@@ -222,46 +223,28 @@ parent's software takes after each are in section 10.
 8 Scan
 ------
 
-Chain  Clock  Ports             Length     Order from ``scan_in``
-=====  =====  ================  =========  ===================================
-0      clk    ``[0]``           3,779      429 top flip-flops, tiles 0 and 1
-1      clk    ``[1]``           3,780      430 top flip-flops, tiles 2 and 3
-2      clk    ``[2]``           3,779      429 top flip-flops, tiles 4 and 5
-3      clk    ``[3]``           3,780      430 top flip-flops, tiles 6 and 7
-4      clk    ``[4]``           3,783      433 top flip-flops, tiles 8 and 9
-5      clk    ``[5]``           3,780      430 top flip-flops, tiles 10 and 11
-6      clk    ``[6]``           3,779      429 top flip-flops, tiles 12 and 13
-7      clk    ``[7]``           3,780      430 top flip-flops, tiles 14 and 15
-8      hclk   ``[8]``           370        all ``hclk`` flip-flops
-=====  =====  ================  =========  ===================================
-
-Chain ``k`` (0 to 7) passes a share of the top's ``clk`` flip-flops, stitched in
-placement order, and then the four tile chains of column ``k``: tile ``2k``
-chain 0 (837 flip-flops) and chain 1 (838), then tile ``2k + 1`` chain 0 and
-chain 1. Each tile's ``scan_in[n]`` is driven by the stage before it, and its
-``scan_out[n]`` drives the next. The order of every chain is in the flow's
-scan_chains.txt of each level.
-=======
 The block has full scan with ten chains. ``scan_en`` at 1 selects shift mode, in
 which the tester runs both clocks at 100 MHz. In functional mode ``scan_en`` and
 ``scan_in`` must be held at 0; the functional constraints hold them there and do
 not time them at the core period. The chains are listed below, with the lengths
-of run 009.
+of run 023.
 
 ======  ======  ===================  =================================================
 Chain   Clock   Pins                 Contents
 ======  ======  ===================  =================================================
 0 to 7  clk     ``scan_in[7:0]``,    chain ``k`` passes both chains of tiles ``2k`` and
                 ``scan_out[7:0]``    ``2k + 1``, 3,350 flip-flops
-8       clk     ``scan_in[8]``,      the top's own ``clk`` flip-flops, 3,440
+8       clk     ``scan_in[8]``,      the top's own ``clk`` flip-flops, 4,490
                 ``scan_out[8]``
 9       hclk    ``scan_in[9]``,      all ``hclk`` flip-flops, 370
                 ``scan_out[9]``
 ======  ======  ===================  =================================================
 
-A full load takes 3,440 shift cycles, 34.4 us at 100 MHz. ``scan_out[7:0]`` read
-0 while ``scan_en`` is 0. ``scan_in`` and ``scan_en`` enter on the west edge and
-``scan_out`` leaves on the east edge.
+Each tile's chain 0 holds 837 flip-flops and its chain 1 holds 838. A full load
+takes 4,490 shift cycles, 44.9 us at 100 MHz. ``scan_out[7:0]`` read 0 while
+``scan_en`` is 0. ``scan_in`` and ``scan_en`` enter on the west edge and
+``scan_out`` leaves on the east edge. The order of every chain is in the flow's
+scan_chains.txt of each level.
 The resets act through the functional data path, so their level does not disturb
 a shift. The block provides a shift mode only, and capture at speed is not part of
 it.
@@ -269,9 +252,9 @@ it.
 Every scan flip-flop has only an inverting output, so each stage inverts. A bit
 reaches ``scan_out`` inverted when the chain's length is odd and true when it is
 even.
-The shift simulations of run 009 flushed every chain of the routed netlists,
-the top's in 3,919 cycles with both orders of the two clocks' edges and the
-tile's in 974 cycles.
+The shift simulation of run 023 flushed every chain of the routed netlists,
+the top's 31,660 flip-flops in 4,626 cycles with both orders of the two
+clocks' edges and the tile's in 974 cycles.
 
 9 Power
 -------
@@ -381,8 +364,11 @@ was committed, and the counters restart at 0. Software repeats steps 3 and 4.
 A write that gets ERROR has no effect. It may be repeated once the condition that
 caused it has cleared (ganymede-mxu Interface, section 6.3).
 
-11 Estimates and open items
----------------------------
+11 Estimates, weaknesses and open items
+---------------------------------------
+
+11.1 Estimates
+~~~~~~~~~~~~~~
 
 The following figures are estimates, for the reasons given.
 
@@ -408,3 +394,60 @@ PASS as well. Every target of the specification that the project checks
 itself was met on the same build, the window of the ``clk`` registers of both
 levels included (43.0 ps at the slow corner and 36.8 ps at the fast one,
 against 60 and 45 ps).
+
+11.2 Known weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+The following weaknesses are known. None of them is a missed target, and each
+names the run that shows it.
+
+- Static IR drop rose from 1.44% (run 017) to 2.05% of VDD (limit 2.5%) with
+  the clock feeds and their delay chains, which stand together at the column
+  taps. The worst point of both nets lies among the links at column 7's tap
+  (run 023). No change was tried.
+- The clock window is met through a routed rebalance that is tuned at the
+  slow corner only (review row 69). The fast window has 8.2 ps to spare
+  (36.8 ps against 45, run 023). Before the rebalance the routed window with
+  the feeds was 56.1 ps slow and 46.5 ps fast (run 019).
+- The routed repair routes every net again from its guides (44.5 min at 10
+  threads in run 023, 61 min in run 016), because the router assigns tracks
+  to every guide whether or not a net kept its wire. In run 016 the new route
+  moved the hold of endpoints that the repair did not touch by up to 11 ps,
+  more than their 10 ps margin. Flavour swaps after the repair mended the one
+  miss (-0.97 ps).
+- Run 016's chain was stopped after the routed repair and continued by hand.
+  Every release since then was built by an uninterrupted ``make signoff``
+  (runs 017, 021 and 023).
+- Global route is no judge of the last 100 ps at the top. It read rank A's
+  broadcast as met where the routed extraction read -88.1 ps (run 015), and
+  it reads clock arrivals on long clock nets 136 to 150 ps late against the
+  routed extraction (run 014). Every stage estimates wires with per-layer
+  values that match long data nets within 3%, which does not fix the clock
+  estimate.
+- The grid's repair of the channels puts an M7 pair under the AHB pins and
+  beside the ``clk`` pin. Both routed without violation (run 011).
+- The top's testbench holds ``scan_en`` at 0 and checks ``scan_out[7:0]`` for
+  0. A mutant on the data side of the scan-out AND is seen only by the scan
+  shift simulation on netlists, and ``scan_out[9:8]`` are left unread because
+  the stitched netlist drives them from the chains (run 022).
+- Flat timing's shift mode opens every clock gate held at 1 on one pin by
+  holding the other pin at 0 at that cell, since OpenSTA passes no rising edge
+  through ASAP7's gate otherwise (run 023).
+- The scan shift simulation holds the functional inputs at 0 and checks a
+  chain's clock only by running the two clocks in both orders (run 023).
+- The testbench runs for the interface's cases check the compare, the arming
+  and the sample opportunity against each other and against the event
+  timing, since no port shows them, so a change that moved two of them by the
+  same number of edges would pass (run 022).
+- The stage stamps ran in a whole ``make signoff`` only from an empty build
+  folder (run 023), where every stage runs. A kept build, a checkout laid anew
+  over a finished build folder, was tried on the tile's whole flow and on a
+  copy of run 020's build with every stage kept, not in a whole ``make
+  signoff``.
+- A stage's inputs are listed by hand. The build holds each list against the
+  hook scripts and the files that they source or open (run 022), but not
+  against the routed repair's and the views' own scripts or reads through
+  other commands, so such a file missing from a list does not make its stage
+  run again. The tile's GDS and SPEF carry the time they were written, so a
+  tile finish that runs again makes the top's repair and finish run again
+  even where the layout is unchanged.

@@ -34,17 +34,60 @@ top    ganymede_mxu  1                  signoff/ganymede_mxu.toml
 1.1 Size
 ~~~~~~~~
 
-The planned cell counts are estimates and stand beside the measured ones in the
-following table.
+The planned cell counts were estimates. The measured counts of release 1.2
+(run 023) stand beside them in the following table, with the top's own cells
+apart from its sixteen tiles. Synthesized counts are those of the synthesized
+netlist. Final counts are those of the routed netlist without tap, fill and
+decap cells, and placed counts add the tap cells. The six SRAMs count as cells
+of the top.
 
-==================  ======  ========  ==========
-Cells               Tile    Top, own  Top, total
-==================  ======  ========  ==========
-Planned (estimate)  26,000  15,000    431,000
-Measured
-==================  ======  ========  ==========
+====================  ======  ========  ==========
+Cells                 Tile    Top, own  Top, total
+====================  ======  ========  ==========
+Planned (estimate)    26,000  15,000    431,000
+Synthesized           19,899  17,499    335,883
+Final                 21,718  50,179    397,667
+Placed                22,452  58,564    417,796
+Planned (corrected)   22,500  58,600    418,000
+====================  ======  ========  ==========
 
-The top also holds six SRAMs, four fakeram_256x128 and two fakeram7_256x32.
+The tile lies 14% under its estimate, because its six lanes need fewer cells
+than the estimate allowed (runs/002). The top's own cells lie almost four
+times over theirs. The estimate counted the logic, while most of the top's
+final cells are buffers that the layout adds to reach sixteen tiles across a
+748 um die. The top's final cells are broken down by unit and by kind in the
+following table (scripts/cell_breakdown.py on the final netlist of run 023).
+Repeaters are slew, fanout and timing buffers, and hold buffers are the delay
+cells that hold repair adds.
+
+=============  =====  ==========  ======  ===========  ======  =========  ======
+Unit           Flops  Latches,    Logic   Clock tree   Hold    Repeaters  Total
+                      gates
+=============  =====  ==========  ======  ===========  ======  =========  ======
+port rank        771           0       0            0   4,750        771   6,292
+rank A           787          14     791            0       6      3,140   4,738
+rank B         1,050          19     787            0       8     15,581  17,445
+sequencer         91           2     234            0      39         43     409
+result merge     772           0     905            0       3      2,486   4,166
+capture          458          14     847            0      68        209   1,596
+spare lane       435          11   6,564            0      51        717   7,778
+and compare
+SRAM wrappers      0           0     328            0       2        923   1,259
+control          313           7     987            0       2        394   1,703
+crossings        183           3     328            0     137         59     710
+scan               0           0      10            0   1,527        430   1,967
+clock tree         0           0       0        2,116       0          0   2,116
+total          4,860          70  11,781        2,116   6,593     24,753  50,179
+=============  =====  ==========  ======  ===========  ======  =========  ======
+
+The total includes the six SRAMs (under SRAM wrappers), and 8,385 tap cells
+come on top of it. Rank B's repeaters carry the 768-bit broadcast from its two
+banks to the sixteen tiles, and the port rank's hold buffers meet hold on the
+feature and weight inputs, whose registers are clocked through the whole
+insertion delay of the tree. The logic proper,
+flip-flops, latches, gates and logic cells, comes to 16,711 cells, near the
+estimate. The planned sizes are therefore corrected to the placed counts, and
+no cell is added to reach the estimate.
 
 1.2 Lanes per tile
 ~~~~~~~~~~~~~~~~~~
@@ -365,6 +408,36 @@ No gap between completions exceeds about 8.1 loops, and none of the samples is
 skipped. An ``INTERVAL`` of 7 or less eventually skips samples under this
 workload, because a replay needs slightly more than seven loops of idle cycles.
 
+5.6 Coverage by design
+~~~~~~~~~~~~~~~~~~~~~~
+
+The replay recomputes the sampled result from data captured at rank A's
+outputs, and the checker picks up the drained word from the result merge's
+output register, the register that drives ``res_data``. A permanent fault is
+therefore seen by the compare when it changes the sampled lane's drained
+result anywhere between these two points: in rank B, the tile input and tap
+registers, the window network, the lane, the drain, and the pair ranks and
+output register of the result merge. A fault there shows only when its pair
+is sampled and the fault is excited under that sample's pattern and data.
+
+The compare cannot see the following faults:
+
+- faults in the port rank and rank A, because the capture is taken after
+  them, so that the replay and the array get the same wrong data and agree
+- faults between the result merge's output register and the ``res_data``
+  pins, because the pickup is taken before them
+- faults in logic that the programmed patterns never use, such as window
+  selects of a stride or dilation that no layer programs, until a pattern
+  uses it
+- faults in the checker's own path (capture, replay buffers, spare lane,
+  compare, counters and record), which can raise ``fault`` without a wrong
+  result, or leave the checker unable to report one
+
+INJECT inverts bit 0 of the replayed result in one compare. It proves the
+compare's mismatch path, ``MISMATCHES`` and ``fault`` end to end, but it
+cannot reveal a fault that holds any other bit of the compare at equal. The
+measured coverage is given in section 5.7.
+
 6 Clocks, resets and modes
 --------------------------
 
@@ -550,15 +623,21 @@ the functional data input, which shift bypasses.
 ~~~~~~~~
 
 The tile is a 1.5:1 rectangle, wider than tall, at 54% utilization, and uses M1 to
-M6 only. Its size follows from its cell area, derived as follows.
+M6 only. The plan sized it from an estimate of 26,000 cells of about
+0.115 um2 each (about 3,000 um2, a core of about 91 x 61 um). The layout sizes
+the core from the synthesized cell area instead, so the core follows the
+measured size, as the following table shows (run 023).
 
 ======================  ==================  =======================================
 Quantity                Value               Basis
 ======================  ==================  =======================================
-Cells                   26,000              estimate
-Cell area               about 3,000 um2     about 0.115 um2 a cell (estimate)
-Core area               about 5,560 um2     3,000 / 0.54
-Core                    about 91 x 61 um    width = sqrt(1.5 x 5,560)
+Cells                   22,452              placed, section 1.1
+Cell area               2,453 um2           synthesized netlist
+Core area               4,778 um2           2,453 / 0.513, so that the larger scan
+                                            flip-flops place at 54%
+Placed utilization      54.05%              2,583 um2 after placement
+Core                    about 85 x 56 um    width = sqrt(1.5 x 4,778)
+Die                     85.767 x 57.541 um  aspect 1.491
 South edge pins         371                 all signal ports
 ======================  ==================  =======================================
 
@@ -566,7 +645,7 @@ All signal pins are on the south (long) edge, which faces the spine in R0. The
 control and weight pins lie in the west part of the edge, the feature pins in the
 middle with the clock pin between their halves, and ``drain_start``, ``out_valid``
 and ``out_data`` at the east end. At a pitch of 0.2 um the 371 pins take about
-75 um of the 91 um edge. The input register lies along the south edge, the window
+75 um of the 85 um edge. The input register lies along the south edge, the window
 network at the centre with the tap registers around it, and three lanes on each
 side of it.
 
