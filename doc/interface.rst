@@ -498,8 +498,10 @@ compare with it.
        outside the report's handshake)
    * - Read of a counter on the edge on which it grows
      - Returns the value before the event. The next read shows it.
-     - ``bus_races`` (MISMATCHES read back to back, with ``fault`` marking
-       the edge)
+     - ``bus_races`` (MISMATCHES, CHECKS and SKIPPED read back to back. The
+       rise of ``fault`` marks the edge for MISMATCHES, and the event timing
+       of section 9.2 gives it for the others, with each event placed at
+       least 100 ps from an ``hclk`` edge)
    * - Up to three events of one class in one ``hclk`` cycle
      - Each is counted once.
      - ``misaligned`` (runs of 10 and 4 misaligned cycles, counted exactly)

@@ -133,6 +133,16 @@ patch = "tests/cases/faults/counter_read_on_growth.patch"
 fails = "bench:run/test=bus_races,seed=11"
 
 [[fault]]
+name  = "counter_read_on_growth_checks"
+patch = "tests/cases/faults/counter_read_on_growth_checks.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
+name  = "counter_read_on_growth_skipped"
+patch = "tests/cases/faults/counter_read_on_growth_skipped.patch"
+fails = "bench:run/test=bus_races,seed=11"
+
+[[fault]]
 name  = "second_inject"
 patch = "tests/cases/faults/second_inject.patch"
 fails = "bench:run/test=checker_races,seed=12"
