@@ -30,6 +30,7 @@ include $(wildcard flow/*/flow.mk)
 include flow/scan/scan.mk
 include flow/checks/final.mk
 include flow/release.mk
+include scripts/safety/safety.mk
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing

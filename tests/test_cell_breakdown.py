@@ -49,7 +49,8 @@ def test_counts_by_unit_kind_and_level(tmp_path):
     code, output = breakdown(build_folder(tmp_path))
     assert code == 0, output
     tile = "tile final netlist"
-    assert row(output, tile, "lane") == ["2", "0", "1", "0", "0", "0", "0", "0", "3"]
+    assert row(output, tile, "lane") == ["2", "0", "0", "0", "0", "0", "0", "0", "2"]
+    assert row(output, tile, "input_tap") == ["2", "0", "1", "0", "0", "1", "0", "0", "4"]
     assert row(output, tile, "clock_gate") == ["0", "1", "0", "2", "0", "0", "0", "0", "3"]
     assert row(output, tile, "scan") == ["0", "0", "1", "0", "1", "1", "0", "0", "3"]
     assert row(output, tile, "drain") == ["2", "0", "2", "0", "0", "1", "1", "0", "6"]

@@ -55,12 +55,12 @@ def test_tile_units_by_hierarchy_and_driven_register(tmp_path):
     assert code == 0, output
     units = {row["cell"]: (row["unit"], row["method"]) for row in read(tmp_path / "sites.csv")}
     assert units == {
-        "input1":                                    ("input_tap", "driven register"),
+        "input1":                                    ("input_tap", "source"),
         "clkbuf_0_clk":                              ("clock_gate", "driven register"),
         "input2":                                    ("scan", "driven register"),
         "g_lane[0].lane_unit/accumulator_gate/icg":  ("clock_gate", "hierarchy"),
         "input_line[0]$_DFF_P_":                     ("input_tap", "hierarchy"),
-        "_10_":                                      ("lane", "driven register"),
+        "_10_":                                      ("input_tap", "source"),
         "g_lane[0].lane_unit/accumulator[0]$_DFF_P_": ("lane", "hierarchy"),
         "g_lane[0].lane_unit/accumulator[1]$_DFF_P_": ("lane", "hierarchy"),
         "_11_":                                      ("drain", "driven register"),
@@ -69,13 +69,13 @@ def test_tile_units_by_hierarchy_and_driven_register(tmp_path):
         "_13_":                                      ("drain", "driven register"),
         "input_line[1]$_DFF_P_":                     ("input_tap", "hierarchy"),
         "drain_word[0]$_DFF_P_":                     ("drain", "hierarchy"),
-        "output3":                                   ("drain", "driven register"),
+        "output3":                                   ("drain", "source"),
         "scan_out_buffer_0":                         ("scan", "hierarchy"),
         "_12_":                                      ("drain", "driven register"),
         "clkload0":                                  ("clock_gate", "input net"),
     }
     population = {row["unit"]: (int(row["cells"]), int(row["sites"])) for row in read(tmp_path / "population.csv")}
-    assert population == {"clock_gate": (3, 6), "drain": (6, 12), "input_tap": (3, 6), "lane": (3, 6),
+    assert population == {"clock_gate": (3, 6), "drain": (6, 12), "input_tap": (4, 8), "lane": (2, 4),
                           "scan": (3, 6)}
     assert "SITES tile: 18 output pins, 36 sites" in output
 
@@ -85,7 +85,7 @@ def test_top_units_and_tile_block(tmp_path):
     assert code == 0, output
     units = {row["cell"]: row["unit"] for row in read(tmp_path / "sites.csv")}
     assert units["input5"] == "port_rank"
-    assert units["_20_"] == "rank_b"
+    assert units["_20_"] == "port_rank"
     assert units["clkbuf_0_clk"] == "clock_tree"
     assert units["input6"] == "scan"
     assert units["output9"] == "result_merge"
@@ -130,9 +130,9 @@ def test_sample_is_stratified_and_repeatable(tmp_path):
     counts = {}
     for row in first[1:]:
         counts[row["unit"]] = counts.get(row["unit"], 0) + 1
-    assert counts == {"clock_gate": 2, "drain": 3, "input_tap": 2, "lane": 6, "scan": 2}
-    assert [row["id"] for row in first] == [str(number) for number in range(1, 17)]
-    assert len({(row["cell"], row["pin"], row["stuck"]) for row in first[1:]}) == 15
+    assert counts == {"clock_gate": 2, "drain": 3, "input_tap": 2, "lane": 4, "scan": 2}
+    assert [row["id"] for row in first] == [str(number) for number in range(1, 15)]
+    assert len({(row["cell"], row["pin"], row["stuck"]) for row in first[1:]}) == 13
 
 
 def test_sample_without_a_unit_fails(tmp_path):
@@ -167,8 +167,8 @@ def test_instrumented_netlist_lints_and_sticks(tmp_path):
     assert code == 0, output
     text = (tmp_path / "instrumented.v").read_text()
     assert ".QN(q1_good)" in text
-    assert ("assign q1 = (safety_fault == 32'd1) ? 1'b1 : (safety_fault == 32'd11) ? 1'b0 : "
-            "(safety_fault == 32'd12) ? 1'b1 : q1_good;") in text
+    assert ("assign q1 = (safety_fault == 32'd1) ? 1'b1 : (safety_fault == 32'd9) ? 1'b0 : "
+            "(safety_fault == 32'd10) ? 1'b1 : q1_good;") in text
     assert "INVx1_ASAP7_75t_R clkload0 (.A(clknet),\n    .Y(\\safety_open.clkload0.Y_good ));" in text
 
     models = cell_models(tmp_path)

@@ -28,6 +28,7 @@ PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL"}
 SEQUENTIAL = ("flop", "latch", "clock_gate", "macro")
 CLOCK_PIN = "<clock>"
 SCAN_PIN = "<scan>"
+REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 GENERATED_NAME = re.compile(r"^(_\d+_|(hold|input|output|place|rebuffer|split|clone|wire|load_slew|eco_hold_?)\d+)$")
 
 
@@ -58,6 +59,7 @@ LEVELS = {
             (r"^scan_out_buffer_\d+$", "scan"),
         ],
         "ports": [(r"^scan_out$", "scan"), (r"^out_(data|valid)$", "drain")],
+        "inputs": [(r"^in_\w+$", "input_tap"), (r"^drain_start$", "drain"), (r"^scan_(in|en)$", "scan")],
         "blocks": {},
         "reference": (r"^g_lane\[0\]\.lane_unit/accumulator\[0\]\$", "QN", 1),
     },
@@ -84,6 +86,8 @@ LEVELS = {
         ],
         "ports": [(r"^scan_out$", "scan"), (r"^res_(data|valid)$", "result_merge"),
                   (r"^(hrdata|hreadyout|hresp|fault)$", "control")],
+        "inputs": [(r"^(feat|wgt)_\w+$", "port_rank"), (r"^h(sel|write|mastlock|ready|addr|trans|size|burst|prot|wdata)$",
+                    "control"), (r"^hresetn$", "crossing"), (r"^scan_(in|en)$", "scan")],
         "blocks": {
             "mxu_tile": [(r"^clk$", None), (r"^scan_(in|en)$", "scan"), (r".", "rank_b")],
             "fakeram_256x128": [(r"^clk$", None), (r".", "sram_wrapper")],
@@ -551,6 +555,14 @@ class Design:
             for bit in [bit_key(name, False, bit) for bit in span(*rng)] if rng else [name]:
                 self.port_unit[bit] = unit
 
+        self.input_unit = {}
+        for direction, name, rng in module.ports:
+            if direction != "input":
+                continue
+            unit = first_match(self.rules["inputs"], name)
+            for bit in [bit_key(name, False, bit) for bit in span(*rng)] if rng else [name]:
+                self.input_unit[bit] = unit
+
         driven = set()
         for instance in module.instances:
             master = instance.master
@@ -756,8 +768,11 @@ class Design:
         nets = [bit for _, _, bit in self.outputs[number] if bit is not None]
         unit, structural = self.driven_unit(nets, frozenset())
         hierarchy, _ = self.hierarchy_unit(number)
+        source = None if structural or hierarchy is not None or unit is None else self.source_unit(number)
         if hierarchy is not None and not structural:
             unit, method = hierarchy, "hierarchy"
+        elif source is not None:
+            unit, method = source, "source"
         elif unit is not None:
             method = "driven register"
         else:
@@ -767,6 +782,33 @@ class Design:
             self.clock_tree.add(number)
         self.unit[number], self.method[number] = unit, method
         return unit
+
+    def source_unit(self, number):
+        """Unit of the net that a repeater drives: that of the cell or port behind its chain."""
+        current = number
+        seen = set()
+        while REPEATER.match(self.instances[current].master) and current not in seen:
+            seen.add(current)
+            inputs = [bit for pin, bits in self.instances[current].pins.items()
+                      if self.cells[self.instances[current].master].pins.get(pin) == "input"
+                      for bit in bits if not is_constant(bit)]
+            if len(inputs) != 1:
+                return None
+            net = inputs[0]
+            if net in self.input_unit:
+                return self.input_unit[net]
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            current = driver
+        if current == number or current in seen:
+            return None
+        master = self.instances[current].master
+        if master in HARD_BLOCKS:
+            return None
+        if master in self.rules["blocks"]:
+            return "sram_wrapper" if self.level == "top" else None
+        return self.resolve(current)
 
     def loaded_unit(self, number):
         """Unit of a cell whose output drives nothing: that of its input's driver."""

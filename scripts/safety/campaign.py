@@ -1,0 +1,810 @@
+#!/usr/bin/env python3
+# =============================================================================
+# campaign.py  Stuck-at fault campaign on the final netlists
+# =============================================================================
+
+import argparse
+import csv
+import json
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+import scan_shift_sim  # noqa: E402
+
+RTL = ROOT / "rtl"
+TB = ROOT / "tb"
+BENCH = TB / "safety" / "safety_tb.sv"
+PACKAGE = TB / "safety" / "safety_fault_pkg.sv"
+RAM_MODELS = [TB / "models" / "fakeram_256x128.sv", TB / "models" / "fakeram7_256x32.sv"]
+FIGURES = ROOT / "scripts" / "safety" / "figures.py"
+
+LEVELS = ("tile", "top")
+TILES = 16
+MAX_BUILD_JOBS = 4
+SITES_PER_MODEL = 2000
+CYCLE_LIMIT = 40000
+RESULT_COLUMNS = ["level", "id", "unit", "stuck", "tile", "apply_cycle", "outcome", "wrong_beats",
+                  "first_wrong_sample", "detect_sample", "samples_to_detection", "window_samples",
+                  "compares", "wrong_compares", "checks", "skipped", "excited"]
+SAMPLE_COLUMNS = ["id", "level", "unit", "cell", "master", "pin", "net", "stuck"]
+OUTCOMES = ["dangerous_detected", "dangerous_missed", "dangerous_not_compared", "hung_dangerous", "hung",
+            "safe_detected", "check_lost", "latent_revealed", "latent_unrevealed", "no_effect_unused",
+            "no_effect"]
+
+# RTL files of each model, in compile order
+TOP_RTL = ["mxu_pkg", "mxu_clock_gate", "mxu_sync", "mxu_sram_256x128", "mxu_sram_256x32", "mxu_lane",
+           "mxu_sequencer", "mxu_result_merge", "mxu_checker", "mxu_ahb_regs", "ganymede_mxu"]
+TILE_RTL = ["mxu_pkg", "mxu_clock_gate", "mxu_sync", "mxu_window", "mxu_lane", "mxu_tile"]
+RTL_CELLS = ("ICGx1_ASAP7_75t_R",)
+
+# Checker probes: bench signal, design name and width
+PROBES = [("probe_sample_number", "u_checker.sample_number", 32),
+          ("probe_checks_gray", "checks_gray", 4),
+          ("probe_mismatches_gray", "mismatches_gray", 4),
+          ("probe_replay_buffer", "u_checker.replay_buffer", 1),
+          ("probe_replayed", "u_checker.spare_lane.drain", 32),
+          ("probe_inject_armed", "u_checker.inject_armed", 1)]
+for _buffer in (0, 1):
+    PROBES += [(f"probe_number[{_buffer}]", f"u_checker.g_buffer[{_buffer}].number_q", 32),
+               (f"probe_lane[{_buffer}]", f"u_checker.g_buffer[{_buffer}].lane_q", 3),
+               (f"probe_pattern[{_buffer}][4:0]", f"u_checker.g_buffer[{_buffer}].base_q", 5),
+               (f"probe_pattern[{_buffer}][5]", f"u_checker.g_buffer[{_buffer}].stride2_q", 1),
+               (f"probe_pattern[{_buffer}][6]", f"u_checker.g_buffer[{_buffer}].dilation2_q", 1),
+               (f"probe_word[{_buffer}]", f"u_checker.g_drained[{_buffer}].word_q", 32)]
+
+TILE_PORTS = [("input", "rst_n", 1), ("input", "in_valid", 1), ("input", "in_first", 1),
+              ("input", "in_last", 1), ("input", "in_base", 5), ("input", "in_stride2", 1),
+              ("input", "in_dilation2", 1), ("input", "in_feat", 256), ("input", "in_wgt", 32),
+              ("input", "drain_start", 1), ("output", "out_valid", 1), ("output", "out_data", 64),
+              ("input", "scan_en", 1), ("input", "scan_in", 2), ("output", "scan_out", 2)]
+
+
+class CampaignError(Exception):
+    pass
+
+
+# =============================================================================
+# Netlist reading
+# =============================================================================
+
+def plain(name):
+    return name.strip().lstrip("\\").strip()
+
+
+def reference(name):
+    """A netlist name as it is written in a hierarchical reference."""
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def read_netlist(path):
+    """Wires, flop outputs by instance name, and fault multiplexers."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", path.read_text(), flags=re.S)
+    wires = {plain(name) for name in re.findall(r"\bwire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", text)}
+    outputs = {}
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", text, re.M | re.S):
+        name = plain(found.group(2))
+        if "$" not in name:
+            continue
+        pins = dict((pin, plain(net)) for pin, net in
+                    re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", found.group(3)))
+        for pin in ("QN", "Q"):
+            if pin in pins:
+                outputs[name.split("$")[0]] = (pin, pins[pin])
+                break
+    # A sampled pin drives its own wire, and the original net follows the
+    # fault multiplexer, so a probe reads the net that the logic sees.
+    restored = {}
+    for target, good in re.findall(r"\bassign\s+(\\\S+\s|[^\s=]+)\s*=[^;]*:\s*(\\\S+\s|[^\s;()]+)\s*\)?\s*;", text):
+        restored[plain(good)] = plain(target)
+    sites = {int(number) for number in re.findall(r"\b(?:safety_fault|fault_id)\s*==\s*(?:\d*'d)?(\d+)", text)}
+    excited = re.search(r"\bsafety_excited\b", text) is not None
+    return {"wires": wires, "outputs": outputs, "restored": restored, "sites": sites, "excited": excited}
+
+
+def netlist_bit(netlist, name):
+    """Expression of one logical bit of the netlist, read through dut."""
+    if name in netlist["outputs"]:
+        pin, net = netlist["outputs"][name]
+        net = netlist["restored"].get(net, net)
+        return ("~" if pin == "QN" else "") + "dut." + reference(net)
+    if name in netlist["wires"]:
+        return "dut." + reference(name)
+    raise CampaignError(f"no flop or net {name} in the top netlist for the checker probe")
+
+
+SELECT = re.compile(r"\(\s*safety_fault\s*==\s*32'd(\d+)\s*\)\s*\?\s*1'b([01])\s*:\s*")
+SELECT_CHAIN = re.compile(r"(\s*assign\s+[^=]+=\s*)((?:\(\s*safety_fault\s*==\s*32'd\d+\s*\)\s*\?\s*1'b[01]\s*:\s*)+)"
+                          r"([^;]+;\s*)")
+EXCITED_BRANCH = re.compile(r"\s*32'd(\d+)\s*:\s*safety_excited\b")
+
+
+def restrict_sites(text, keep):
+    """Netlist text in which only the kept fault ids select a site."""
+    lines = []
+    for line in text.splitlines(keepends=True):
+        if "safety_fault" in line and line.lstrip().startswith("assign"):
+            found = SELECT_CHAIN.fullmatch(line)
+            if not found:
+                raise CampaignError(f"cannot read the fault select '{line.strip()}'")
+            kept = "".join(f"(safety_fault == 32'd{number}) ? 1'b{value} : "
+                           for number, value in SELECT.findall(found.group(2)) if int(number) in keep)
+            line = found.group(1) + kept + found.group(3)
+        else:
+            branch = EXCITED_BRANCH.match(line)
+            if branch and int(branch.group(1)) not in keep:
+                continue
+        lines.append(line)
+    return "".join(lines)
+
+
+# =============================================================================
+# Model sources
+# =============================================================================
+
+PROBE_DECLARATIONS = """\
+  // ===========================================================================
+  // Checker probes
+  // ===========================================================================
+
+  logic [31:0]      probe_sample_number;
+  logic [3:0]       probe_checks_gray;
+  logic [3:0]       probe_mismatches_gray;
+  logic             probe_replay_buffer;
+  logic [1:0][31:0] probe_number;
+  logic [1:0][2:0]  probe_lane;
+  logic [1:0][6:0]  probe_pattern;
+  logic [1:0][31:0] probe_word;
+  logic [31:0]      probe_replayed;
+  logic             probe_inject_armed;
+  logic             probe_excited;
+"""
+
+
+def bit_target(signal, width, bit):
+    found = re.search(r"\[(\d+):(\d+)\]$", signal)
+    if found:
+        return f"{signal[:found.start()]}[{int(found.group(2)) + bit}]"
+    return f"{signal}[{bit}]" if width > 1 else signal
+
+
+def netlist_probe(netlist):
+    lines = [f"// {'=' * 77}", "// safety_probe.svh  Checker probes of the top netlist (generated)",
+             f"// {'=' * 77}", "", PROBE_DECLARATIONS]
+    for signal, name, width in PROBES:
+        for bit in range(width):
+            logical = f"{name}[{bit}]" if width > 1 else name
+            lines.append(f"  assign {bit_target(signal, width, bit)} = {netlist_bit(netlist, logical)};")
+    lines.append("  assign probe_excited = dut.safety_excited;")
+    return "\n".join(lines) + "\n"
+
+
+SWAP_WRAPPER = """\
+// =============================================================================
+// safety_tile_swap.sv  Tile slot that can hand its outputs to the netlist
+// =============================================================================
+
+module mxu_tile (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [4:0]   in_base,
+  input  logic         in_stride2,
+  input  logic         in_dilation2,
+  input  logic [255:0] in_feat,
+  input  logic [31:0]  in_wgt,
+  input  logic         drain_start,
+  output logic         out_valid,
+  output logic [63:0]  out_data,
+  input  logic         scan_en,
+  input  logic [1:0]   scan_in,
+  output logic [1:0]   scan_out
+);
+
+  int          tile_index = -1;
+  logic        rtl_valid;
+  logic [63:0] rtl_data;
+  logic [1:0]  rtl_scan_out;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 <= path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_tile[") begin
+        tile_index = path.substr(i + 7, path.len() - 1).atoi();
+        break;
+      end
+    end
+  end
+
+  mxu_tile_rtl rtl_tile (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (in_valid),
+    .in_first     (in_first),
+    .in_last      (in_last),
+    .in_base      (in_base),
+    .in_stride2   (in_stride2),
+    .in_dilation2 (in_dilation2),
+    .in_feat      (in_feat),
+    .in_wgt       (in_wgt),
+    .drain_start  (drain_start),
+    .out_valid    (rtl_valid),
+    .out_data     (rtl_data),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (rtl_scan_out)
+  );
+
+  // The bench holds the one netlist tile. Package variables written from the
+  // bench were found to be read stale by the optimized model, so the slot
+  // reads the bench by hierarchical reference.
+  assign out_valid = (tile_index == safety_tb.netlist_tile) ? safety_tb.netlist_out_valid : rtl_valid;
+  assign out_data  = (tile_index == safety_tb.netlist_tile) ? safety_tb.netlist_out_data : rtl_data;
+  assign scan_out  = (tile_index == safety_tb.netlist_tile) ? safety_tb.netlist_scan_out : rtl_scan_out;
+
+endmodule
+"""
+
+
+def swap_probe():
+    """Tile model: the netlist stands in for the tile given by +fault_tile."""
+    lines = [f"// {'=' * 77}", "// safety_probe.svh  Checker probes and faulted tile netlist (generated)",
+             f"// {'=' * 77}", "", PROBE_DECLARATIONS]
+    for signal, name, _ in PROBES:
+        lines.append(f"  assign {signal} = dut.{name};")
+    lines.append("  assign probe_excited = tile_netlist.safety_excited;\n")
+
+    lines += ["  // ===========================================================================",
+              "  // Faulted tile netlist",
+              "  // ===========================================================================", ""]
+    for _, port, width in TILE_PORTS:
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"  logic {vector}netlist_{port};")
+    lines += ["  int   netlist_tile = 0;", ""]
+
+    # The netlist's own initial block sets safety_tile_index from its path,
+    # which holds no tile number here, so the bench sets it afterwards.
+    lines += ["  initial begin",
+              "    if (!$value$plusargs(\"fault_tile=%d\", netlist_tile) || netlist_tile < 0) netlist_tile = 0;",
+              "    @(posedge clk);",
+              "    tile_netlist.safety_tile_index = netlist_tile;",
+              "  end", "", "  always_comb begin", "    case (netlist_tile)"]
+    for tile in range(TILES):
+        lines.append(f"      {tile}: begin" if tile < TILES - 1 else "      default: begin")
+        for direction, port, _ in TILE_PORTS:
+            if direction == "input":
+                lines.append(f"        netlist_{port} = dut.u_tile[{tile}].u_tile.{port};")
+        lines.append("      end")
+    lines += ["    endcase", "  end", "", "  mxu_tile_netlist tile_netlist (", "    .clk          (clk),"]
+    lines += [f"    .{port:<12} (netlist_{port})," for _, port, _ in TILE_PORTS]
+    lines[-1] = lines[-1].rstrip(",")
+    lines.append("  );")
+    return "\n".join(lines) + "\n"
+
+
+def rename_module(text, old, new):
+    renamed, count = re.subn(rf"^(\s*module\s+){re.escape(old)}\b", rf"\g<1>{new}", text, flags=re.M)
+    if count != 1:
+        raise CampaignError(f"the source does not hold exactly one module {old}")
+    return renamed
+
+
+# =============================================================================
+# Build
+# =============================================================================
+
+def run_tool(command, cwd, log, timeout, tool):
+    if shutil.which(command[0]) is None:
+        raise CampaignError(f"{tool} is not on PATH")
+    try:
+        result = subprocess.run(command, cwd=cwd, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CampaignError(f"{tool} timed out after {timeout} s")
+    log.write_text(" ".join(str(part) for part in command) + "\n" + result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise CampaignError(f"{tool} failed ({result.returncode}), see {log}")
+    return result.stdout
+
+
+def read_samples(path, level):
+    if not path.is_file():
+        raise CampaignError(f"sample table {path} not found")
+    with path.open(newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != SAMPLE_COLUMNS:
+            raise CampaignError(f"{path}: header {reader.fieldnames}, expected {SAMPLE_COLUMNS}")
+        rows = [row for row in reader if row["level"] == level]
+    if not rows:
+        raise CampaignError(f"{path}: no samples of level {level}")
+    ids = [int(row["id"]) for row in rows]
+    if len(ids) != len(set(ids)):
+        raise CampaignError(f"{path}: an id appears twice")
+    for row in rows:
+        if row["stuck"] not in ("0", "1"):
+            raise CampaignError(f"{path}: id {row['id']} has stuck value {row['stuck']}")
+    return {int(row["id"]): row for row in rows}
+
+
+def patch_bench(patch, destination):
+    """Copy of the bench with a deliberate change applied."""
+    if not patch.is_file():
+        raise CampaignError(f"bench patch {patch} not found")
+    result = subprocess.run(["patch", "-s", "-o", str(destination), str(BENCH), str(patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CampaignError(f"bench patch {patch} does not apply: {result.stdout}{result.stderr}")
+    return destination
+
+
+def partition(ids, size):
+    """Fault ids dealt round-robin over models of at most size sites each."""
+    count = max(1, -(-len(ids) // size)) if size else 1
+    return [ids[start::count] for start in range(count)]
+
+
+def verilate(model, sources, jobs, timeout):
+    run_tool(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+              "--top-module", "safety_tb", "--timescale", "1ns/1ps", "--threads", "1", "-j", str(jobs),
+              "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2", f"+incdir+{model}",
+              "-Mdir", str(model / "obj_dir"), "-o", "safety_sim"] + [str(path) for path in sources],
+             model, model / "build.log", timeout, "verilator")
+    if not (model / "obj_dir" / "safety_sim").is_file():
+        raise CampaignError(f"verilator wrote no model in {model}")
+
+
+def build(level, netlist_path, samples_path, work, jobs, patch=None, timeout=3600, sites_per_model=0):
+    """Verilator models of a level, each with its share of the sampled sites
+    behind fault_id; the list goes to models.json."""
+    start = time.monotonic()
+    root = work / level
+    for old in list(root.glob("model_*")) + [root / "cells", root / "netlist"]:
+        shutil.rmtree(old, ignore_errors=True)
+    (root / "cells").mkdir(parents=True)
+    if not netlist_path.is_file():
+        raise CampaignError(f"netlist {netlist_path} not found")
+    if netlist_path.suffix == ".odb":
+        (root / "netlist").mkdir()
+        netlist_path = scan_shift_sim.odb_to_verilog(netlist_path, root / "netlist", 0, timeout)
+    netlist = read_netlist(netlist_path)
+    text = netlist_path.read_text()
+
+    # Every sampled id must select a site in the netlist.
+    ids = sorted(netlist["sites"])
+    if samples_path is not None:
+        samples = read_samples(samples_path, level)
+        missing = sorted(set(samples) - netlist["sites"])
+        if missing:
+            raise CampaignError(f"{netlist_path}: no site for sample ids {missing[:10]}")
+        ids = sorted(samples)
+    if not netlist["excited"]:
+        raise CampaignError(f"{netlist_path} has no safety_excited")
+
+    modules = scan_shift_sim.read_netlists([netlist_path])
+    given = RAM_MODELS + [RTL / f"{name}.sv" for name in TILE_RTL]
+    cells = scan_shift_sim.write_models(modules, root / "cells", scan_shift_sim.default_liberty(), given, timeout,
+                                        cells=RTL_CELLS)
+    chunks = partition(ids, sites_per_model)
+
+    def one(number):
+        model = root / f"model_{number}"
+        model.mkdir()
+        bench = patch_bench(patch, model / "safety_tb.sv") if patch else BENCH
+        body = text if set(chunks[number]) == netlist["sites"] else restrict_sites(text, set(chunks[number]))
+        if level == "tile":
+            (model / "safety_tile_swap.sv").write_text(SWAP_WRAPPER)
+            (model / "mxu_tile_rtl.sv").write_text(rename_module((RTL / "mxu_tile.sv").read_text(), "mxu_tile",
+                                                                 "mxu_tile_rtl"))
+            (model / "mxu_tile_netlist.v").write_text(rename_module(body, "mxu_tile", "mxu_tile_netlist"))
+            (model / "safety_probe.svh").write_text(swap_probe())
+            sources = [RTL / f"{name}.sv" for name in TOP_RTL[:-1]]
+            sources += [RTL / "mxu_window.sv", model / "mxu_tile_rtl.sv", model / "safety_tile_swap.sv",
+                        RTL / "ganymede_mxu.sv", model / "mxu_tile_netlist.v"]
+        else:
+            (model / "ganymede_mxu.v").write_text(body)
+            (model / "safety_probe.svh").write_text(netlist_probe(netlist))
+            sources = [RTL / f"{name}.sv" for name in TILE_RTL] + [model / "ganymede_mxu.v"]
+        verilate(model, [PACKAGE] + sources + RAM_MODELS + cells + [bench], min(jobs, MAX_BUILD_JOBS), timeout)
+        return {"model": model.name, "ids": chunks[number]}
+
+    with ThreadPoolExecutor(max_workers=max(1, min(len(chunks), jobs // MAX_BUILD_JOBS))) as pool:
+        models = list(pool.map(one, range(len(chunks))))
+    (root / "models.json").write_text(json.dumps({"netlist": str(netlist_path.resolve()), "models": models}))
+    print(f"SAFETY BUILD {level}: {netlist_path}, {len(ids)} sites in {len(models)} models, "
+          f"{time.monotonic() - start:.0f} s")
+    return models
+
+
+def read_models(level, work):
+    path = work / level / "models.json"
+    if not path.is_file():
+        raise CampaignError(f"no models built for {level} in {work}")
+    models = json.loads(path.read_text())["models"]
+    binaries = {}
+    for entry in models:
+        binary = work / level / entry["model"] / "obj_dir" / "safety_sim"
+        if not binary.is_file():
+            raise CampaignError(f"{binary} not found")
+        for fault_id in entry["ids"]:
+            binaries[fault_id] = binary
+    return [work / level / entry["model"] / "obj_dir" / "safety_sim" for entry in models], binaries
+
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+def parse_result(text):
+    lines = text.splitlines()
+    results = [line for line in lines if line.startswith("SAFETY RESULT ")]
+    if "SAFETY END" not in lines or len(results) != 1:
+        return None
+    items = results[0].split()[2:]
+    if not all(re.fullmatch(r"\w+=\S+", item) for item in items):
+        return None
+    fields = dict(item.split("=", 1) for item in items)
+    for key, value in fields.items():
+        if re.fullmatch(r"-?\d+", value):
+            fields[key] = int(value)
+    return fields
+
+
+def simulate(binary, log, plusargs, timeout):
+    """One run of a model. A crash, a time-out or an unread log raises."""
+    start = time.monotonic()
+    try:
+        result = subprocess.run([str(binary)] + plusargs, cwd=binary.parent, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        log.write_text(" ".join(plusargs) + "\n" + output)
+        raise CampaignError(f"{log.name}: wall-clock time-out after {timeout} s")
+    seconds = time.monotonic() - start
+    log.write_text(" ".join(plusargs) + "\n" + result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise CampaignError(f"{log.name}: simulator exit {result.returncode}, see {log}")
+    fields = parse_result(result.stdout)
+    if fields is None:
+        raise CampaignError(f"{log.name}: unread log, no SAFETY RESULT and SAFETY END, see {log}")
+    fields["seconds"] = seconds
+    return fields
+
+
+def golden(level, work, timeout):
+    """Fault-free reference run, and in every model a fault-free run that
+    reads it back."""
+    binaries, _ = read_models(level, work)
+    binary = binaries[0]
+    reference_dir = work / level / "reference"
+    if reference_dir.exists():
+        shutil.rmtree(reference_dir)
+    reference_dir.mkdir(parents=True)
+    logs = work / level / "logs"
+    logs.mkdir(parents=True, exist_ok=True)
+
+    result = simulate(binary, logs / "golden.log", ["+mode=golden", f"+reference={reference_dir}",
+                                                    f"+cycle_limit={CYCLE_LIMIT}"], timeout)
+    problems = []
+    if result["fault_rose"] != 0:
+        problems.append("fault rose")
+    if result["latent"] != "pass":
+        problems.append(f"the closing INJECT test gave {result['latent']}")
+    if result["hung"] != 0 or result["bus_errors"] != 0:
+        problems.append(f"bus hang {result['hang']} or {result['bus_errors']} ERROR responses")
+    if result["mismatches"] != 0 or result["compares"] <= 0:
+        problems.append(f"{result['mismatches']} mismatches in {result['compares']} compares")
+    if result["warmup_cycle"] <= 0 or result["rotation_cycle"] <= result["warmup_cycle"]:
+        problems.append("the warm-up or the first rotation did not complete")
+    shortest = result["end_sample"] - result["rotation_sample"]
+    if shortest < result["layers"] * result["pairs"]:
+        problems.append(f"a fault applied at the end of the first rotation sees {shortest} samples, "
+                        f"fewer than {result['layers']} rotations")
+    if problems:
+        raise CampaignError(f"{level} golden run: " + ", ".join(problems))
+    result["visits"], result["repeats"] = schedule(reference_dir / "compares.txt", result["pairs"])
+    if result["repeats"]:
+        raise CampaignError(f"{level} golden run: {result['repeats']} successive visits of a pair "
+                            "come under the same pattern")
+
+    # The fault-free rerun puts a tile netlist in another slot, and must
+    # match the reference beat for beat and compare for compare.
+    for number, other in enumerate(binaries):
+        check = simulate(other, logs / f"fault_free_{number}.log",
+                         ["+mode=fault", f"+reference={reference_dir}", "+fault_id=0", f"+fault_tile={TILES - 1}",
+                          f"+cycle_limit={CYCLE_LIMIT}"], timeout)
+        for key in ("wrong_beats", "wrong_compares", "blind_compares", "unknown_samples", "fault_rose", "hung"):
+            if check[key] != 0:
+                problems.append(f"{key} {check[key]}")
+        for key in ("checks", "skipped", "compares", "beats"):
+            if check[key] != result[key]:
+                problems.append(f"{key} {check[key]} against {result[key]}")
+        if problems:
+            raise CampaignError(f"{level} fault-free rerun of {other.parent.parent.name} differs from the "
+                                "golden run: " + ", ".join(problems))
+    return result
+
+
+def schedule(path, pairs):
+    """Successive visits of each tile and lane pair, and those under one pattern."""
+    visits = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CampaignError(f"{path}:{number}: cannot parse '{line}'")
+        sample, lane, pattern = int(fields[0]), int(fields[1]), fields[2]
+        visits.setdefault((sample % TILES, lane), []).append((sample, pattern))
+    if len(visits) != pairs:
+        raise CampaignError(f"{path}: compares reach {len(visits)} pairs, not {pairs}")
+    successive = 0
+    repeats = 0
+    for seen in visits.values():
+        seen.sort()
+        for earlier, later in zip(seen, seen[1:]):
+            successive += 1
+            repeats += earlier[1] == later[1]
+    return successive, repeats
+
+
+def draw(level, fault_id, seed, golden_result):
+    """Application cycle within the first rotation after warm-up, and tile."""
+    chance = random.Random(f"{seed}:{level}:{fault_id}")
+    cycle = chance.randrange(golden_result["warmup_cycle"], golden_result["rotation_cycle"])
+    tile = chance.randrange(TILES) if level == "tile" else -1
+    return cycle, tile
+
+
+def classify(result, golden_result):
+    """Exactly one outcome, or CampaignError when the run decides none."""
+    wrong = result["wrong_beats"] > 0
+    if result["hung"]:
+        return "hung_dangerous" if wrong else "hung"
+    if wrong:
+        if result["fault_rose"]:
+            return "dangerous_detected"
+        if result["wrong_matched"] > 0:
+            return "dangerous_missed"
+        if result["wrong_compares"] == 0:
+            return "dangerous_not_compared"
+        raise CampaignError("result beats differ and a compare mismatched on a wrong drained result, "
+                            "but fault never rose")
+    if result["fault_rose"]:
+        return "safe_detected"
+    if result["checks"] != golden_result["checks"] or result["skipped"] != golden_result["skipped"]:
+        return "check_lost"
+    if result["latent"] == "fail":
+        return "latent_revealed"
+    if result["latent"] != "pass":
+        raise CampaignError(f"closing INJECT test gave {result['latent']}")
+    if result["blind_compares"] > 0:
+        return "latent_unrevealed"
+    return "no_effect_unused" if result["excited"] == 0 else "no_effect"
+
+
+def result_row(level, sample, result, outcome):
+    row = {"level": level, "id": sample["id"], "unit": sample["unit"], "stuck": sample["stuck"],
+           "tile": result["tile"], "apply_cycle": result["apply_cycle"], "outcome": outcome,
+           "wrong_beats": result["wrong_beats"], "first_wrong_sample": "", "detect_sample": "",
+           "samples_to_detection": "", "window_samples": result["end_sample"] - result["apply_sample"],
+           "compares": result["compares"], "wrong_compares": result["wrong_compares"],
+           "checks": result["checks"], "skipped": result["skipped"], "excited": result["excited"]}
+    if result["wrong_beats"] > 0:
+        row["first_wrong_sample"] = result["first_wrong_sample"]
+    if result["fault_rose"]:
+        row["detect_sample"] = result["detect_sample"]
+    if outcome == "dangerous_detected":
+        row["samples_to_detection"] = result["detect_sample"] - result["first_wrong_sample"] + 1
+    return row
+
+
+def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result):
+    """Every listed fault in parallel; the first error stops the rest."""
+    _, binaries = read_models(level, work)
+    reference_dir = work / level / "reference"
+    logs = work / level / "logs"
+    stop = []
+
+    def one(fault_id):
+        if stop:
+            return None
+        cycle, tile = draw(level, fault_id, seed, golden_result)
+        plusargs = ["+mode=fault", f"+reference={reference_dir}", f"+fault_id={fault_id}",
+                    f"+fault_tile={tile}", f"+apply_cycle={cycle}", f"+cycle_limit={CYCLE_LIMIT}"]
+        try:
+            if fault_id not in binaries:
+                raise CampaignError("no model holds this fault")
+            result = simulate(binaries[fault_id], logs / f"fault_{fault_id}.log", plusargs, timeout)
+            if result["apply_sample"] < 0:
+                raise CampaignError(f"fault {fault_id}: the fault was never applied")
+            outcome = classify(result, golden_result)
+        except CampaignError as error:
+            stop.append(f"{level} fault {fault_id} ({samples[fault_id]['unit']}): {error}")
+            return None
+        return result_row(level, samples[fault_id], result, outcome), result["seconds"]
+
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        done = list(pool.map(one, ids))
+    if stop:
+        raise CampaignError("; ".join(stop[:5]))
+    return [entry[0] for entry in done], [entry[1] for entry in done]
+
+
+# =============================================================================
+# Campaign
+# =============================================================================
+
+def write_results(path, rows):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with path.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=RESULT_COLUMNS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def summarize(level, rows, seconds):
+    units = sorted({row["unit"] for row in rows})
+    print(f"SAFETY LEVEL {level}: {len(rows)} faults, {sum(seconds) / max(len(seconds), 1):.2f} s per fault")
+    print(f"  {'unit':16s} " + " ".join(f"{name[:14]:>14s}" for name in OUTCOMES) + "  dangerous")
+    for unit in units:
+        chosen = [row for row in rows if row["unit"] == unit]
+        counts = [sum(1 for row in chosen if row["outcome"] == name) for name in OUTCOMES]
+        dangerous = sum(1 for row in chosen if row["outcome"].startswith(("dangerous", "hung_dangerous")))
+        print(f"  {unit:16s} " + " ".join(f"{count:14d}" for count in counts) +
+              f"  {dangerous}/{len(chosen)}")
+
+
+def campaign(args):
+    """Models and golden runs of both levels, then each reference fault, then
+    the rest, so that the cheap checks fail first."""
+    work = args.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    levels = {}
+    for level in LEVELS:
+        netlist = getattr(args, f"{level}_netlist")
+        samples_path = getattr(args, f"{level}_samples")
+        if netlist is None:
+            continue
+        samples = read_samples(samples_path, level)
+        if 1 not in samples:
+            raise CampaignError(f"{level}: no reference fault with id 1 in {samples_path}")
+        if not args.no_build:
+            build(level, netlist, samples_path, work, args.build_jobs, args.bench_patch, args.timeout,
+                  args.sites_per_model)
+        golden_result = golden(level, work, args.timeout)
+        print(f"SAFETY GOLDEN {level}: {golden_result['beats']} beats, {golden_result['end_sample']} samples "
+              f"captured and {golden_result['skipped']} skipped, {golden_result['compares']} compares in "
+              f"{golden_result['cycles']} clk cycles, {golden_result['visits']} successive pair visits all "
+              f"under a new pattern, apply cycles {golden_result['warmup_cycle']} to "
+              f"{golden_result['rotation_cycle']}, {golden_result['seconds']:.1f} s")
+        levels[level] = (samples, golden_result)
+    if not levels:
+        raise CampaignError("no level given")
+
+    # Without a fault both models are the same design, so their references
+    # must agree.
+    if len(levels) == len(LEVELS):
+        for name in ("beats.hex", "compares.txt"):
+            files = [(work / level / "reference" / name).read_text() for level in LEVELS]
+            if files[0] != files[1]:
+                raise CampaignError(f"the golden runs of the tile and top models differ in {name}")
+        print("SAFETY GOLDEN the tile and top models agree beat for beat and compare for compare")
+
+    timeouts = {}
+    for level, (samples, golden_result) in levels.items():
+        timeouts[level] = args.fault_timeout or max(60, int(10 * golden_result["seconds"]))
+        try:
+            first, _ = run_faults(level, work, samples, [1], 1, args.seed, timeouts[level], golden_result)
+        except CampaignError as error:
+            raise CampaignError(f"{level} reference fault 1 is not detected: {error}")
+        if first[0]["outcome"] != "dangerous_detected":
+            raise CampaignError(f"{level} reference fault 1 ({samples[1]['cell']}) is not detected: "
+                                f"{first[0]['outcome']}")
+        print(f"SAFETY REFERENCE {level}: fault 1 ({samples[1]['cell']} {samples[1]['pin']} stuck-at-"
+              f"{samples[1]['stuck']}) detected {first[0]['samples_to_detection']} samples after its first "
+              "wrong beat")
+
+    written = []
+    for level, (samples, golden_result) in levels.items():
+        ids = sorted(samples)[:args.limit] if args.limit else sorted(samples)
+        rows, seconds = run_faults(level, work, samples, ids, args.jobs, args.seed, timeouts[level], golden_result)
+        summarize(level, rows, seconds)
+        write_results(work / level / "results.csv", rows)
+        written.append(work / level / "results.csv")
+        print(f"SAFETY RESULTS {level}: {work / level / 'results.csv'}, {len(rows)} faults")
+
+    if args.population and FIGURES.is_file():
+        options = ["--detection", str(args.detection)] if args.detection else []
+        options += ["--sampled-only"] if args.sampled_only else []
+        figures = subprocess.run([sys.executable, str(FIGURES), "--results"] + [str(path) for path in written] +
+                                 ["--population"] + [str(path) for path in args.population] + options)
+        if figures.returncode != 0:
+            raise CampaignError(f"figures.py exit {figures.returncode}")
+    else:
+        print("SAFETY FIGURES not run: figures.py or the population tables are missing")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Stuck-at fault campaign on the final netlists")
+    sub = parser.add_subparsers(dest="command", required=True)
+
+    common = argparse.ArgumentParser(add_help=False)
+    common.add_argument("--work", type=Path, required=True, help="build folder of the models and logs")
+    common.add_argument("--timeout", type=int, default=600, help="seconds for a build step or golden run")
+
+    one = sub.add_parser("build", parents=[common], help="build one level's model")
+    one.add_argument("--level", choices=LEVELS, required=True)
+    one.add_argument("--netlist", type=Path, required=True, help="instrumented netlist (.v or .odb)")
+    one.add_argument("--samples", type=Path, help="sample table of the netlist's sites")
+    one.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
+    one.add_argument("--bench-patch", type=Path)
+    one.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL)
+
+    ref = sub.add_parser("golden", parents=[common], help="fault-free reference run of a built model")
+    ref.add_argument("--level", choices=LEVELS, required=True)
+
+    listed = sub.add_parser("run", parents=[common], help="run listed faults on a built model")
+    listed.add_argument("--level", choices=LEVELS, required=True)
+    listed.add_argument("--samples", type=Path, required=True)
+    listed.add_argument("--ids", type=int, nargs="+", required=True)
+    listed.add_argument("-j", "--jobs", type=int, default=4)
+    listed.add_argument("--seed", type=int, default=1)
+    listed.add_argument("--fault-timeout", type=int, default=120)
+    listed.add_argument("--results", type=Path)
+
+    whole = sub.add_parser("campaign", parents=[common], help="build, golden run and every fault")
+    for level in LEVELS:
+        whole.add_argument(f"--{level}-netlist", type=Path)
+        whole.add_argument(f"--{level}-samples", type=Path)
+    whole.add_argument("--population", type=Path, nargs="+", help="population tables, passed on to figures.py")
+    whole.add_argument("--detection", type=Path, help="FIGURE lines of detection_time.py, passed on to figures.py")
+    whole.add_argument("--sampled-only", action="store_true", help="passed on to figures.py for a short run")
+    whole.add_argument("-j", "--jobs", type=int, default=12)
+    whole.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
+    whole.add_argument("--seed", type=int, default=1)
+    whole.add_argument("--limit", type=int, default=0, help="first N faults of each level only")
+    whole.add_argument("--fault-timeout", type=int, default=0, help="seconds per fault, 0 for ten golden runs")
+    whole.add_argument("--bench-patch", type=Path, help="deliberate change to a copy of the bench")
+    whole.add_argument("--no-build", action="store_true", help="reuse the models already in --work")
+    whole.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL,
+                       help="largest number of sites selected in one model, 0 for one model")
+    args = parser.parse_args(argv)
+
+    start = time.monotonic()
+    try:
+        if args.command == "build":
+            build(args.level, args.netlist, args.samples, args.work.resolve(), args.build_jobs,
+                  args.bench_patch, args.timeout, args.sites_per_model)
+        elif args.command == "golden":
+            result = golden(args.level, args.work.resolve(), args.timeout)
+            print(f"SAFETY GOLDEN {args.level}: " + " ".join(f"{key}={value}" for key, value in result.items()))
+        elif args.command == "run":
+            work = args.work.resolve()
+            samples = read_samples(args.samples, args.level)
+            reference_log = parse_result((work / args.level / "logs" / "golden.log").read_text())
+            if reference_log is None:
+                raise CampaignError("no readable golden run; run the golden subcommand first")
+            rows, seconds = run_faults(args.level, work, samples, args.ids, args.jobs, args.seed,
+                                       args.fault_timeout, reference_log)
+            summarize(args.level, rows, seconds)
+            if args.results:
+                write_results(args.results, rows)
+        else:
+            campaign(args)
+    except (CampaignError, scan_shift_sim.ShiftError, OSError) as error:
+        print(f"SAFETY FAIL: {error}")
+        return 1
+    print(f"SAFETY PASS: {args.command} in {time.monotonic() - start:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,91 @@
+# =============================================================================
+# safety.mk  Stuck-at fault campaign of the checker
+# =============================================================================
+
+SAFETY_BUILD       ?= build
+SAFETY_WORK        ?= build/safety
+SAFETY_JOBS        ?= 12
+SAFETY_SHORT_JOBS  ?= 4
+SAFETY_PLAN        ?= scripts/safety/campaign_plan.json
+SAFETY_PILOT_PLAN  ?= scripts/safety/pilot_plan.json
+SAFETY_SHORT_PLAN  ?= tests/cases/safety/bench_short_plan.json
+SAFETY_HELD_LOW    ?= tests/cases/safety/bench_fault_held_low.patch
+
+SAFETY_TILE_FINAL  ?= $(SAFETY_BUILD)/mxu_tile/results/asap7/mxu_tile/base/6_final.v
+SAFETY_TOP_FINAL   ?= $(SAFETY_BUILD)/ganymede_mxu/results/asap7/ganymede_mxu/base/6_final.v
+SAFETY_TILE_PLACED ?= build/mxu_tile/results/asap7/mxu_tile/base/3_place.odb
+SAFETY_TOP_SYNTH   ?= build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v
+
+SAFETY_SITES        = $(PYTHON) scripts/safety/fault_sites.py
+SAFETY_CAMPAIGN     = $(PYTHON) scripts/safety/campaign.py
+
+.PHONY: safety-campaign safety-pilot safety-short safety-run
+
+# Sites, sample and instrumented netlist of one level: $(1) level, $(2)
+# netlist, $(3) plan, $(4) work folder, $(5) options of the level
+define safety_level
+	mkdir -p $(4)/$(1)
+	$(SAFETY_SITES) sites --level $(1) --netlist $(2) $(5) \
+	    --sites $(4)/$(1)/sites.csv --population $(4)/$(1)/population.csv
+	$(SAFETY_SITES) sample --level $(1) --sites $(4)/$(1)/sites.csv --plan $(3) --out $(4)/$(1)/sample.csv
+	$(SAFETY_SITES) instrument --level $(1) --netlist $(2) $(5) \
+	    --sample $(4)/$(1)/sample.csv --out $(4)/$(1)/instrumented.v
+endef
+
+# =============================================================================
+# Campaign steps
+# =============================================================================
+
+# Called with SAFETY_RUN_WORK, SAFETY_RUN_PLAN, SAFETY_RUN_TILE, SAFETY_RUN_TOP,
+# SAFETY_RUN_JOBS and SAFETY_RUN_FIGURES.
+safety-run:
+	$(call safety_level,tile,$(SAFETY_RUN_TILE),$(SAFETY_RUN_PLAN),$(SAFETY_RUN_WORK),\
+	    --work $(SAFETY_RUN_WORK)/tile/netlist)
+	$(call safety_level,top,$(SAFETY_RUN_TOP),$(SAFETY_RUN_PLAN),$(SAFETY_RUN_WORK),--block rtl/mxu_tile.sv)
+	$(PYTHON) scripts/safety/detection_time.py --build $(SAFETY_RUN_WORK)/detection_time \
+	    --figures $(SAFETY_RUN_WORK)/detection_time/figures.txt
+	$(SAFETY_CAMPAIGN) campaign --work $(SAFETY_RUN_WORK) -j $(SAFETY_RUN_JOBS) --build-jobs $(SAFETY_RUN_JOBS) \
+	    --tile-netlist $(SAFETY_RUN_WORK)/tile/instrumented.v --tile-samples $(SAFETY_RUN_WORK)/tile/sample.csv \
+	    --top-netlist $(SAFETY_RUN_WORK)/top/instrumented.v --top-samples $(SAFETY_RUN_WORK)/top/sample.csv \
+	    --population $(SAFETY_RUN_WORK)/tile/population.csv $(SAFETY_RUN_WORK)/top/population.csv \
+	    --detection $(SAFETY_RUN_WORK)/detection_time/figures.txt $(SAFETY_RUN_FIGURES)
+
+# =============================================================================
+# Final netlists
+# =============================================================================
+
+# The whole campaign runs in the background, about two hours at 12 jobs.
+safety-campaign:
+	mkdir -p $(SAFETY_WORK)/campaign
+	nohup $(MAKE) --no-print-directory safety-run SAFETY_RUN_WORK=$(SAFETY_WORK)/campaign \
+	    SAFETY_RUN_PLAN=$(SAFETY_PLAN) SAFETY_RUN_TILE=$(SAFETY_TILE_FINAL) SAFETY_RUN_TOP=$(SAFETY_TOP_FINAL) \
+	    SAFETY_RUN_JOBS=$(SAFETY_JOBS) > $(SAFETY_WORK)/campaign/campaign.log 2>&1 &
+	@echo "safety-campaign: started in the background, log $(SAFETY_WORK)/campaign/campaign.log"
+
+safety-pilot:
+	mkdir -p $(SAFETY_WORK)/pilot
+	$(MAKE) --no-print-directory safety-run SAFETY_RUN_WORK=$(SAFETY_WORK)/pilot \
+	    SAFETY_RUN_PLAN=$(SAFETY_PILOT_PLAN) SAFETY_RUN_TILE=$(SAFETY_TILE_FINAL) SAFETY_RUN_TOP=$(SAFETY_TOP_FINAL) \
+	    SAFETY_RUN_JOBS=$(SAFETY_JOBS) 2>&1 | tee $(SAFETY_WORK)/pilot/pilot.log; exit $${PIPESTATUS[0]}
+
+# =============================================================================
+# Netlists of CI
+# =============================================================================
+
+# CI has no routed netlists, so the short run takes the tile's placed
+# database and the top's synthesized netlist. It then runs the top again on
+# a bench that sees fault always low, which must stop at the reference fault.
+safety-short:
+	mkdir -p $(SAFETY_WORK)/short $(SAFETY_WORK)/short_held_low
+	$(MAKE) --no-print-directory safety-run SAFETY_RUN_WORK=$(SAFETY_WORK)/short \
+	    SAFETY_RUN_PLAN=$(SAFETY_SHORT_PLAN) SAFETY_RUN_TILE=$(SAFETY_TILE_PLACED) SAFETY_RUN_TOP=$(SAFETY_TOP_SYNTH) \
+	    SAFETY_RUN_JOBS=$(SAFETY_SHORT_JOBS) SAFETY_RUN_FIGURES=--sampled-only 2>&1 \
+	    | tee $(SAFETY_WORK)/short/short.log; exit $${PIPESTATUS[0]}
+	if $(SAFETY_CAMPAIGN) campaign --work $(SAFETY_WORK)/short_held_low --limit 1 -j 1 \
+	    --build-jobs $(SAFETY_SHORT_JOBS) --bench-patch $(SAFETY_HELD_LOW) \
+	    --top-netlist $(SAFETY_WORK)/short/top/instrumented.v --top-samples $(SAFETY_WORK)/short/top/sample.csv \
+	    > $(SAFETY_WORK)/short_held_low/campaign.log 2>&1; then \
+	    cat $(SAFETY_WORK)/short_held_low/campaign.log; \
+	    echo "safety-short: the bench with fault held low passed"; exit 1; fi
+	cat $(SAFETY_WORK)/short_held_low/campaign.log
+	grep -q "reference fault 1 is not detected" $(SAFETY_WORK)/short_held_low/campaign.log
