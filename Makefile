@@ -31,6 +31,7 @@ include flow/scan/scan.mk
 include flow/checks/final.mk
 include flow/release.mk
 include scripts/safety/safety.mk
+include scripts/sync_orders.mk
 
 # -----------------------------------------------------------------------------
 # Tests run on every landing
@@ -61,7 +62,7 @@ early-top: flow-tile
 	$(SIGNOFF) run signoff/ganymede_mxu.toml --early build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v \
 	    -D views=build/mxu_tile/abstract --out build/signoff/ci_ganymede_mxu_early
 
-test: stage-inputs test-model bench-tile bench-top early-tile early-top
+test: stage-inputs test-model bench-tile bench-top sync-orders early-tile early-top safety-short
 
 # -----------------------------------------------------------------------------
 # Whole sign-off: both levels to GDS, the command, then the project's checks

@@ -43,6 +43,7 @@
   "bench": {
     "top": "ganymede_mxu_tb",
     "files": [
+      "tb/models/mxu_sync_record.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/ganymede_mxu_tb.sv"

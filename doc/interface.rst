@@ -372,6 +372,8 @@ Where two requests can meet on one register or resource, the outcome is as liste
 below. A read or write in the list has its address phase in the data phase of
 the request before it (back to back, as AHB pipelines them). The last column
 names the run of the top's testbench (``+test=NAME``) that exercises the case.
+A run given as ``make sync-orders`` is that testbench built with the
+synchronizer model of section 9.3.
 The reference model (model/mxu_model.py) covers only the checker's sample
 rotation, skips, INJECT and first-fault record, and these rows say so.
 
@@ -477,13 +479,23 @@ compare with it.
      - The order is free. With the count and the report on one edge
        (section 9.2), a CLEAR one cycle before leaves ``fault`` 1 and the new
        record, and a CLEAR one cycle after leaves ``fault`` 0 and an empty
-       record. Where a synchronizer stage takes one edge more, the count and
-       the report reach the fabric side one cycle apart, and a CLEAR between
-       them leaves either ``fault`` 1 with an empty record, or ``fault`` 0 with
-       the new record. MISMATCHES grows by one in every order, so software
-       compares it before and after CLEAR to see such a mismatch.
-     - ``checker_races`` (CLEAR one and two edges before and after the count;
-       the split arrival is not reached in simulation)
+       record. MISMATCHES grows by one in every order, so software compares it
+       before and after CLEAR to see such a mismatch.
+     - ``checker_races`` (CLEAR one and two edges before and after the count)
+   * - Count and report of one mismatch one ``hclk`` cycle apart, with a CLEAR
+       on the edge of the later one (count_report_apart)
+     - With the count first, ``fault`` is 0 and the record holds the new
+       mismatch. With the report first, ``fault`` is 1 and the record is empty.
+       MISMATCHES grows by one in either order.
+     - ``make sync-orders`` (``checker_races``, 16 compares inside the model's
+       window before ``hclk`` edge ``h``, CLEAR on ``h + 3``)
+   * - A synchronizer first stage that takes its input one edge later than
+       section 9.2 gives (one_edge_more)
+     - The crossing acts one edge later, and the outcome is that of the later
+       edge. A count and a report that both arrive on ``h + 3`` meet a CLEAR on
+       that edge as in the CLEAR on the count's edge.
+     - ``make sync-orders`` (``checker_races`` as above, and the other eleven
+       runs, in which the model may delay any first stage)
    * - CLEAR with events counted
      - The counters keep their values.
      - ``inject``
@@ -617,13 +629,25 @@ Read of a register                                   returns the value held befo
 9.3 Cases that no run reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every row of section 9.1 names a run. The orders below are stated from the
-specification and the RTL but are not reached, because the RTL and gate-level
-simulations take every synchronizer input on the first edge:
+Every row of section 9.1 names a run. The sign-off testbench and the
+gate-level simulations take every synchronizer input on the first edge, so they
+reach neither count_report_apart nor one_edge_more. In those builds
+``checker_races`` prints a line that says so and passes.
 
-- a count and a report of one mismatch that reach the fabric side one cycle
-  apart, with a CLEAR between them,
-- any request whose crossing takes one edge more than section 9.2 gives.
+``make sync-orders`` builds the top's testbench with Verilator, with a model of
+``mxu_sync`` (tb/models/mxu_sync.sv) read ahead of the RTL, and runs all twelve
+runs. The model differs from rtl/mxu_sync.sv in one respect. Where a bit of
+``d`` changed less than 40 ps before a clock edge and differs from the first
+stage, a seeded choice (the run's ``+seed`` and the instance path) keeps the old
+value for that edge. Each such edge is recorded in the package
+``mxu_sync_record``, which every build of the testbench compiles. The testbench
+demands the two cases only when the model has marked itself present there, and
+judges each trial against the order that the record shows. The target fails on
+a build failure, a failed run, a time-out, a missing line or a case reached 0
+times.
+
+The model is used in simulation only. Synthesis reads rtl/, which the model
+leaves unchanged, so the netlists and layouts of the release stay as they are.
 
 The runs count a trial whose two edges lie within 50 ps of each other apart and
 do not judge it.

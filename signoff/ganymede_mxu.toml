@@ -51,6 +51,14 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # =============================================================================
+# Simulation models
+# =============================================================================
+
+# Late first stage of mxu_sync by a seeded choice, RTL only (the netlists are flat)
+[sim]
+models = ["tb/models/mxu_sync.sv"]
+
+# =============================================================================
 # Scan
 # =============================================================================
 
@@ -181,3 +189,15 @@ fails = "bench:run/test=checker_races,seed=12"
 name  = "mismatch_report_crossing"
 patch = "tests/cases/faults/mismatch_report_crossing.patch"
 fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name    = "count_report_apart"
+patch   = "tests/cases/faults/count_report_apart.patch"
+command = "make sync-orders"
+says    = "count first, CLEAR with the report: STATUS.RECORD_VALID 0, expected 1"
+
+[[fault]]
+name    = "one_edge_more"
+patch   = "tests/cases/faults/one_edge_more.patch"
+command = "make sync-orders"
+says    = "report first, CLEAR with the count: STATUS.RECORD_VALID 1, expected 0"
