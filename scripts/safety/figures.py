@@ -117,7 +117,9 @@ def read_results(paths, units):
                 raise FiguresError(f"{path} line {number}: unit {level}/{unit} has no population row")
             samples = None
             if outcome == "dangerous_detected":
-                samples = whole_number(path, number, row, "samples_to_detection", 1)
+                # A fault that also upsets the checker can raise fault on a
+                # sample compared before its first wrong beat: 0 or less.
+                samples = whole_number(path, number, row, "samples_to_detection", -(1 << 31))
             faults[key] = (level, unit, outcome, samples)
     return [fault for fault in faults.values() if fault is not None], excluded
 
@@ -273,9 +275,12 @@ def main(argv=None):
                   f"FIGURE safety_array_coverage_high_pct {percent(high)}"]
 
         # Detection time
-        samples = [fault[3] for fault in faults if fault[2] == "dangerous_detected"]
-        if not samples:
+        counted = [fault[3] for fault in faults if fault[2] == "dangerous_detected"]
+        if not counted:
             raise FiguresError("no dangerous_detected fault, so no detection time")
+        early = sum(1 for value in counted if value < 1)
+        samples = [max(value, 1) for value in counted]
+        lines.append(f"FIGURE safety_detected_before_first_wrong_beat {early}")
         worst = max(samples)
         mean = sum(samples) / len(samples)
         worst_loops = detection_loops(worst, args.interval, skipped_share, capture_to_fault)
