@@ -13,13 +13,14 @@ CASES = ROOT / "tests" / "cases" / "safety"
 sys.path.insert(0, str(ROOT / "scripts" / "safety"))
 import campaign  # noqa: E402
 
-GOLDEN = {"checks": 504, "skipped": 0}
+GOLDEN = {"checks": 504, "skipped": 0, "bit_test": "pass"}
 
 
 def run(**changes):
     """A fault run with no effect, changed by keyword."""
     result = {"wrong_beats": 0, "fault_rose": 0, "hung": 0, "wrong_matched": 0, "wrong_compares": 0,
-              "blind_compares": 0, "checks": 504, "skipped": 0, "latent": "pass", "excited": 1}
+              "blind_compares": 0, "checks": 504, "skipped": 0, "latent": "pass", "excited": 1,
+              "bit_test": "pass"}
     result.update(changes)
     return result
 
@@ -37,8 +38,11 @@ def run(**changes):
     ({"fault_rose": 1, "checks": 480}, "safe_detected"),
     ({"checks": 440}, "check_lost"),
     ({"skipped": 3}, "check_lost"),
-    ({"latent": "fail"}, "latent_revealed"),
+    ({"latent": "fail", "bit_test": "none"}, "latent_revealed"),
     ({"blind_compares": 1}, "latent_unrevealed"),
+    ({"bit_test": "fail"}, "latent_unrevealed"),
+    ({"bit_test": "fail", "excited": 0}, "latent_unrevealed"),
+    ({"fault_rose": 1, "bit_test": "none"}, "safe_detected"),
     ({"excited": 0}, "no_effect_unused"),
     ({}, "no_effect"),
 ])
@@ -56,6 +60,18 @@ def test_unfinished_inject_test_is_undecided():
         campaign.classify(run(latent="none"), GOLDEN)
 
 
+def test_missing_compare_bit_test_is_undecided():
+    with pytest.raises(campaign.CampaignError, match="compare-bit"):
+        campaign.classify(run(bit_test="none"), GOLDEN)
+    with pytest.raises(campaign.CampaignError, match="compare-bit"):
+        campaign.classify(run(bit_test="skipped"), GOLDEN)
+
+
+def test_tile_model_skips_the_compare_bit_test():
+    tile = dict(GOLDEN, bit_test=campaign.BIT_TEST["tile"])
+    assert campaign.classify(run(bit_test="skipped"), tile) == "no_effect"
+
+
 # =============================================================================
 # Logs
 # =============================================================================
@@ -63,6 +79,7 @@ def test_unfinished_inject_test_is_undecided():
 def test_complete_log_is_read():
     fields = campaign.parse_result((CASES / "bench_result.log").read_text())
     assert fields["wrong_beats"] == 223 and fields["detect_sample"] == 206 and fields["latent"] == "pass"
+    assert fields["bit_test"] == "none" and fields["fault_misses"] == "0x00000000"
 
 
 def test_log_without_end_is_unread():
@@ -137,3 +154,89 @@ def test_sample_table_header_is_checked(tmp_path):
     table.write_text("id,level,unit\n1,tile,lane\n")
     with pytest.raises(campaign.CampaignError, match="header"):
         campaign.read_samples(table, "tile")
+
+
+# =============================================================================
+# Compare-bit test
+# =============================================================================
+
+def test_top_model_forces_every_lane_drain():
+    lines = "\n".join(campaign.drain_force(True))
+    assert "localparam bit CHECKER_NETLIST = 1'b1;" in lines
+    assert lines.count(" = forced_drain;") == 96 and lines.count(": release ") == 96
+    assert "  5: force dut.\\u_tile[0].u_tile .g_lane[5].lane_unit.drain = forced_drain;" in lines
+    assert "125: release dut.\\u_tile[15].u_tile .g_lane[5].lane_unit.drain;" in lines
+
+
+def test_tile_model_has_no_drain_force():
+    lines = "\n".join(campaign.drain_force(False))
+    assert "localparam bit CHECKER_NETLIST = 1'b0;" in lines
+    assert "force dut" not in lines and lines.count("$fatal") == 2
+
+
+def test_compare_cell_is_found_through_repeaters():
+    site = campaign.compare_site(CASES / "bench_compare_top.v", CASES / "bench_compare_sites.csv", 5)
+    assert (site["cell"], site["master"], site["unit"]) == ("_205_", "XNOR2xp5_ASAP7_75t_R", "crossing")
+
+
+def test_compare_cell_must_be_single():
+    with pytest.raises(campaign.CampaignError, match="2 XOR or XNOR cells"):
+        campaign.compare_site(CASES / "bench_compare_top.v", CASES / "bench_compare_sites.csv", 6)
+    with pytest.raises(campaign.CampaignError, match="no cell reads"):
+        campaign.compare_site(CASES / "bench_compare_top.v", CASES / "bench_compare_sites.csv", 7)
+
+
+def test_compare_sample_holds_both_stuck_values(tmp_path):
+    out = tmp_path / "sample.csv"
+    args = type("Args", (), {"netlist": CASES / "bench_compare_top.v", "sites": CASES / "bench_compare_sites.csv",
+                             "samples": CASES / "bench_compare_sample.csv", "bit": 5, "out": out})
+    campaign.write_compare_sample(args)
+    samples = campaign.read_samples(out, "top")
+    assert sorted(samples) == [1, 2, 3] and samples[1]["unit"] == "reference"
+    assert [samples[2]["stuck"], samples[3]["stuck"]] == ["0", "1"] and samples[3]["cell"] == "_205_"
+
+
+# =============================================================================
+# Recheck
+# =============================================================================
+
+def campaign_rows():
+    rows = []
+    for number, outcome in enumerate(["dangerous_detected", "no_effect", "no_effect_unused", "safe_detected"], 1):
+        row = {column: "" for column in campaign.RESULT_COLUMNS}
+        row.update(level="top", id=str(number), unit="spare_compare", stuck="1", tile="-1", apply_cycle="2001",
+                   outcome=outcome, wrong_beats="0", window_samples="436", compares="437", wrong_compares="0",
+                   checks="504", skipped="0", excited="1")
+        rows.append(row)
+    return rows
+
+
+def test_recheck_merges_only_failed_bit_tests():
+    rows = campaign_rows()
+    reruns = [dict(rows[1], outcome="latent_unrevealed"), dict(rows[2])]
+    merged, changed = campaign.merge_recheck(rows, reruns)
+    assert changed == {2: "latent_unrevealed"}
+    assert [row["outcome"] for row in merged] == ["dangerous_detected", "latent_unrevealed", "no_effect_unused",
+                                                  "safe_detected"]
+    assert merged[1] == dict(rows[1], outcome="latent_unrevealed") and merged[3] is rows[3]
+
+
+def test_recheck_keeps_a_bus_hang_of_the_bit_test():
+    rows = campaign_rows()
+    merged, changed = campaign.merge_recheck(rows, [dict(rows[2], outcome="hung")])
+    assert changed == {3: "hung"} and merged[2]["outcome"] == "hung"
+
+
+def test_recheck_that_does_not_repeat_stops():
+    rows = campaign_rows()
+    with pytest.raises(campaign.CampaignError, match="compares 436 against 437"):
+        campaign.merge_recheck(rows, [dict(rows[1], compares=436)])
+    with pytest.raises(campaign.CampaignError, match="outcome check_lost against no_effect"):
+        campaign.merge_recheck(rows, [dict(rows[1], outcome="check_lost")])
+
+
+def test_results_header_is_checked(tmp_path):
+    table = tmp_path / "results.csv"
+    table.write_text("level,id,unit,outcome\ntop,1,capture,no_effect\n")
+    with pytest.raises(campaign.CampaignError, match="header"):
+        campaign.read_results(table)

@@ -12,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import time
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -25,9 +26,11 @@ BENCH = TB / "safety" / "safety_tb.sv"
 PACKAGE = TB / "safety" / "safety_fault_pkg.sv"
 RAM_MODELS = [TB / "models" / "fakeram_256x128.sv", TB / "models" / "fakeram7_256x32.sv"]
 FIGURES = ROOT / "scripts" / "safety" / "figures.py"
+SITES = ROOT / "scripts" / "safety" / "fault_sites.py"
 
 LEVELS = ("tile", "top")
 TILES = 16
+LANES = 6
 MAX_BUILD_JOBS = 4
 SITES_PER_MODEL = 2000
 CYCLE_LIMIT = 40000
@@ -45,8 +48,14 @@ TOP_RTL = ["mxu_pkg", "mxu_clock_gate", "mxu_sync", "mxu_sram_256x128", "mxu_sra
 TILE_RTL = ["mxu_pkg", "mxu_clock_gate", "mxu_sync", "mxu_window", "mxu_lane", "mxu_tile"]
 RTL_CELLS = ("ICGx1_ASAP7_75t_R",)
 
+# Compare-bit test of a fault-free run: the tile model's checker is RTL
+BIT_TEST = {"tile": "skipped", "top": "pass"}
+BIT_NOTE = {"tile": "compare-bit test skipped, the checker is RTL and free of faults in this model",
+            "top": "compare-bit test passed, a drained result wrong in any one of bits 1 to 31 is reported"}
+
 # Checker probes: bench signal, design name and width
 PROBES = [("probe_sample_number", "u_checker.sample_number", 32),
+          ("probe_sample_lane", "u_checker.sample_lane", 3),
           ("probe_checks_gray", "checks_gray", 4),
           ("probe_mismatches_gray", "mismatches_gray", 4),
           ("probe_replay_buffer", "u_checker.replay_buffer", 1),
@@ -155,6 +164,7 @@ PROBE_DECLARATIONS = """\
   // ===========================================================================
 
   logic [31:0]      probe_sample_number;
+  logic [2:0]       probe_sample_lane;
   logic [3:0]       probe_checks_gray;
   logic [3:0]       probe_mismatches_gray;
   logic             probe_replay_buffer;
@@ -182,8 +192,32 @@ def netlist_probe(netlist):
         for bit in range(width):
             logical = f"{name}[{bit}]" if width > 1 else name
             lines.append(f"  assign {bit_target(signal, width, bit)} = {netlist_bit(netlist, logical)};")
-    lines.append("  assign probe_excited = dut.safety_excited;")
-    return "\n".join(lines) + "\n"
+    lines.append("  assign probe_excited = dut.safety_excited;\n")
+    return "\n".join(lines + drain_force(True)) + "\n"
+
+
+def drain_force(checker_netlist):
+    """Force and release of one lane's drain register in the RTL tiles, by
+    tile and lane, for the compare-bit test of the top model."""
+    lines = ["  // ===========================================================================",
+             "  // Lane drain force",
+             "  // ===========================================================================", "",
+             f"  localparam bit CHECKER_NETLIST = 1'b{int(checker_netlist)};", "",
+             "  logic [31:0] forced_drain;", ""]
+    for action in ("force", "release"):
+        lines += [f"  task automatic {action}_drain(input int tile, input int lane);"]
+        if not checker_netlist:
+            lines += [f"    $fatal(1, \"SAFETY ERROR the tile model has no drain {action}\");", "  endtask", ""]
+            continue
+        lines += ["    case (8 * tile + lane)"]
+        for tile in range(TILES):
+            for lane in range(LANES):
+                drain = f"dut.{reference(f'u_tile[{tile}].u_tile')}.g_lane[{lane}].lane_unit.drain"
+                value = " = forced_drain" if action == "force" else ""
+                lines.append(f"      {8 * tile + lane:3d}: {action} {drain}{value};")
+        lines += [f"      default: $fatal(1, \"SAFETY ERROR no lane %0d of tile %0d\", lane, tile);",
+                  "    endcase", "  endtask", ""]
+    return lines
 
 
 SWAP_WRAPPER = """\
@@ -263,6 +297,7 @@ def swap_probe():
     for signal, name, _ in PROBES:
         lines.append(f"  assign {signal} = dut.{name};")
     lines.append("  assign probe_excited = tile_netlist.safety_excited;\n")
+    lines += drain_force(False)
 
     lines += ["  // ===========================================================================",
               "  // Faulted tile netlist",
@@ -499,6 +534,10 @@ def golden(level, work, timeout):
         problems.append("fault rose")
     if result["latent"] != "pass":
         problems.append(f"the closing INJECT test gave {result['latent']}")
+    if result["bit_test"] != BIT_TEST[level] or result["bit_off_target"] != 0:
+        problems.append(f"the compare-bit test gave {result['bit_test']}, MISMATCHES missed bits "
+                        f"{result['count_misses']}, fault missed bits {result['fault_misses']}, "
+                        f"{result['bit_off_target']} forced compares not on their bit alone")
     if result["hung"] != 0 or result["bus_errors"] != 0:
         problems.append(f"bus hang {result['hang']} or {result['bus_errors']} ERROR responses")
     if result["mismatches"] != 0 or result["compares"] <= 0:
@@ -525,7 +564,7 @@ def golden(level, work, timeout):
         for key in ("wrong_beats", "wrong_compares", "blind_compares", "unknown_samples", "fault_rose", "hung"):
             if check[key] != 0:
                 problems.append(f"{key} {check[key]}")
-        for key in ("checks", "skipped", "compares", "beats"):
+        for key in ("checks", "skipped", "compares", "beats", "bit_test"):
             if check[key] != result[key]:
                 problems.append(f"{key} {check[key]} against {result[key]}")
         if problems:
@@ -585,16 +624,18 @@ def classify(result, golden_result):
         return "latent_revealed"
     if result["latent"] != "pass":
         raise CampaignError(f"closing INJECT test gave {result['latent']}")
-    if result["blind_compares"] > 0:
+    if result["blind_compares"] > 0 or result["bit_test"] == "fail":
         return "latent_unrevealed"
+    if result["bit_test"] != golden_result["bit_test"]:
+        raise CampaignError(f"closing compare-bit test gave {result['bit_test']}")
     return "no_effect_unused" if result["excited"] == 0 else "no_effect"
 
 
-def result_row(level, sample, result, outcome):
+def result_row(level, sample, result, outcome, golden_result):
     row = {"level": level, "id": sample["id"], "unit": sample["unit"], "stuck": sample["stuck"],
            "tile": result["tile"], "apply_cycle": result["apply_cycle"], "outcome": outcome,
            "wrong_beats": result["wrong_beats"], "first_wrong_sample": "", "detect_sample": "",
-           "samples_to_detection": "", "window_samples": result["end_sample"] - result["apply_sample"],
+           "samples_to_detection": "", "window_samples": golden_result["end_sample"] - result["apply_sample"],
            "compares": result["compares"], "wrong_compares": result["wrong_compares"],
            "checks": result["checks"], "skipped": result["skipped"], "excited": result["excited"]}
     if result["wrong_beats"] > 0:
@@ -606,8 +647,9 @@ def result_row(level, sample, result, outcome):
     return row
 
 
-def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result):
-    """Every listed fault in parallel; the first error stops the rest."""
+def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result, placements=None):
+    """Every listed fault in parallel; the first error stops the rest. The
+    application cycle and tile are drawn, or taken from placements."""
     _, binaries = read_models(level, work)
     reference_dir = work / level / "reference"
     logs = work / level / "logs"
@@ -616,7 +658,7 @@ def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result):
     def one(fault_id):
         if stop:
             return None
-        cycle, tile = draw(level, fault_id, seed, golden_result)
+        cycle, tile = placements[fault_id] if placements else draw(level, fault_id, seed, golden_result)
         plusargs = ["+mode=fault", f"+reference={reference_dir}", f"+fault_id={fault_id}",
                     f"+fault_tile={tile}", f"+apply_cycle={cycle}", f"+cycle_limit={CYCLE_LIMIT}"]
         try:
@@ -629,7 +671,7 @@ def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result):
         except CampaignError as error:
             stop.append(f"{level} fault {fault_id} ({samples[fault_id]['unit']}): {error}")
             return None
-        return result_row(level, samples[fault_id], result, outcome), result["seconds"]
+        return result_row(level, samples[fault_id], result, outcome, golden_result), result
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         done = list(pool.map(one, ids))
@@ -650,9 +692,12 @@ def write_results(path, rows):
         writer.writerows(rows)
 
 
-def summarize(level, rows, seconds):
+def summarize(level, rows, results):
     units = sorted({row["unit"] for row in rows})
-    print(f"SAFETY LEVEL {level}: {len(rows)} faults, {sum(seconds) / max(len(seconds), 1):.2f} s per fault")
+    seconds = sum(result["seconds"] for result in results) / max(len(results), 1)
+    bit_tests = Counter(result["bit_test"] for result in results)
+    print(f"SAFETY LEVEL {level}: {len(rows)} faults, {seconds:.2f} s per fault, compare-bit test "
+          + ", ".join(f"{name} {count}" for name, count in sorted(bit_tests.items())))
     print(f"  {'unit':16s} " + " ".join(f"{name[:14]:>14s}" for name in OUTCOMES) + "  dangerous")
     for unit in units:
         chosen = [row for row in rows if row["unit"] == unit]
@@ -685,6 +730,7 @@ def campaign(args):
               f"{golden_result['cycles']} clk cycles, {golden_result['visits']} successive pair visits all "
               f"under a new pattern, apply cycles {golden_result['warmup_cycle']} to "
               f"{golden_result['rotation_cycle']}, {golden_result['seconds']:.1f} s")
+        print(f"SAFETY GOLDEN {level}: {BIT_NOTE[level]}")
         levels[level] = (samples, golden_result)
     if not levels:
         raise CampaignError("no level given")
@@ -715,8 +761,8 @@ def campaign(args):
     written = []
     for level, (samples, golden_result) in levels.items():
         ids = sorted(samples)[:args.limit] if args.limit else sorted(samples)
-        rows, seconds = run_faults(level, work, samples, ids, args.jobs, args.seed, timeouts[level], golden_result)
-        summarize(level, rows, seconds)
+        rows, results = run_faults(level, work, samples, ids, args.jobs, args.seed, timeouts[level], golden_result)
+        summarize(level, rows, results)
         write_results(work / level / "results.csv", rows)
         written.append(work / level / "results.csv")
         print(f"SAFETY RESULTS {level}: {work / level / 'results.csv'}, {len(rows)} faults")
@@ -730,6 +776,198 @@ def campaign(args):
             raise CampaignError(f"figures.py exit {figures.returncode}")
     else:
         print("SAFETY FIGURES not run: figures.py or the population tables are missing")
+
+
+# =============================================================================
+# Compare-bit recheck
+# =============================================================================
+
+# Units whose faults can hold a compare bit at equal: the checker's own, the
+# result merge, whose repeaters carry the output rank to the pickup, and the
+# clock tree, whose buffers clock the pickup and compare registers
+RECHECK_UNITS = ["capture", "spare_compare", "control", "crossing", "sram_wrapper", "result_merge", "clock_tree"]
+RECHECK_OUTCOMES = ("no_effect", "no_effect_unused")
+REPRODUCED = ["tile", "apply_cycle", "wrong_beats", "first_wrong_sample", "detect_sample", "samples_to_detection",
+              "window_samples", "compares", "wrong_compares", "checks", "skipped", "excited"]
+REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
+COMPARE_GATE = re.compile(r"^X(N)?OR2\w*_ASAP7_75t_(L|R|SL)$")
+
+
+def read_results(path):
+    if not path.is_file():
+        raise CampaignError(f"results table {path} not found")
+    with path.open(newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != RESULT_COLUMNS:
+            raise CampaignError(f"{path}: header {reader.fieldnames}, expected {RESULT_COLUMNS}")
+        rows = list(reader)
+    for row in rows:
+        if row["outcome"] not in OUTCOMES:
+            raise CampaignError(f"{path}: fault {row['id']} has outcome {row['outcome']}")
+    ids = [(row["level"], row["id"]) for row in rows]
+    if len(ids) != len(set(ids)):
+        raise CampaignError(f"{path}: an id appears twice")
+    return rows
+
+
+def recheck(args):
+    """Top faults without effect in the given units, run again with the
+    compare-bit test on a model of their sites alone, and the campaign's
+    results with those that fail it made latent_unrevealed."""
+    source = args.campaign.resolve()
+    work = args.work.resolve()
+    rows = read_results(source / "top" / "results.csv")
+    samples = read_samples(source / "top" / "sample.csv", "top")
+    by_id = {int(row["id"]): row for row in rows}
+    unknown = sorted(set(args.units) - {row["unit"] for row in rows})
+    if unknown:
+        raise CampaignError(f"no top fault of unit {unknown[0]} in the campaign")
+    chosen = sorted(int(row["id"]) for row in rows
+                    if row["outcome"] in RECHECK_OUTCOMES and row["unit"] in args.units)
+    if not chosen:
+        raise CampaignError("no top fault without effect in the chosen units")
+    if by_id.get(1, {}).get("outcome") != "dangerous_detected":
+        raise CampaignError("the campaign's reference fault 1 is not dangerous_detected")
+    ids = [1] + chosen
+    missing = [fault_id for fault_id in ids if fault_id not in samples]
+    if missing:
+        raise CampaignError(f"sample ids {missing[:10]} have results but no sample row")
+    print(f"SAFETY RECHECK top: {len(chosen)} faults without effect in {', '.join(args.units)}")
+
+    # Model of the rechecked sites alone, with the campaign's ids
+    level_dir = work / "top"
+    level_dir.mkdir(parents=True, exist_ok=True)
+    subset = level_dir / "sample.csv"
+    with subset.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=SAMPLE_COLUMNS)
+        writer.writeheader()
+        writer.writerows(samples[fault_id] for fault_id in ids)
+    instrumented = level_dir / "instrumented.v"
+    run_tool([sys.executable, str(SITES), "instrument", "--level", "top", "--netlist", str(args.netlist.resolve()),
+              "--sample", str(subset), "--out", str(instrumented)], ROOT, level_dir / "instrument.log",
+             args.timeout, "fault_sites.py instrument")
+    build("top", instrumented, subset, work, args.build_jobs, None, args.timeout, args.sites_per_model)
+
+    golden_result = golden("top", work, args.timeout)
+    for name in ("beats.hex", "compares.txt"):
+        if (level_dir / "reference" / name).read_text() != (source / "top" / "reference" / name).read_text():
+            raise CampaignError(f"the golden run differs from the campaign's in {name}")
+    print(f"SAFETY GOLDEN top: the same beats and compares as the campaign's, {BIT_NOTE['top']}")
+
+    # Each fault from the campaign's own application cycle
+    placements = {fault_id: (int(by_id[fault_id]["apply_cycle"]), int(by_id[fault_id]["tile"])) for fault_id in ids}
+    timeout = args.fault_timeout or max(60, int(10 * golden_result["seconds"]))
+    first, _ = run_faults("top", work, samples, [1], 1, 0, timeout, golden_result, placements)
+    rerun, results = run_faults("top", work, samples, chosen, args.jobs, 0, timeout, golden_result, placements)
+
+    merged, changed = merge_recheck(rows, first + rerun)
+    print(f"SAFETY REFERENCE top: fault 1 detected again {first[0]['samples_to_detection']} samples after its "
+          "first wrong beat")
+    write_results(level_dir / "results.csv", merged)
+    if (source / "tile" / "results.csv").is_file():
+        (work / "tile").mkdir(exist_ok=True)
+        shutil.copyfile(source / "tile" / "results.csv", work / "tile" / "results.csv")
+
+    # Summary by unit
+    outcome = {int(row["id"]): result for row, result in zip(rerun, results)}
+    print(f"  {'unit':16s} {'rechecked':>9s} {'unused':>7s} {'unrevealed':>10s} {'fault_low':>9s} "
+          f"{'count_only':>10s} {'hung':>5s} {'bit_excited':>11s}")
+    for unit in args.units:
+        unit_ids = [fault_id for fault_id in chosen if by_id[fault_id]["unit"] == unit]
+        unused = sum(1 for fault_id in unit_ids if by_id[fault_id]["outcome"] == "no_effect_unused")
+        found = [outcome[fault_id] for fault_id in unit_ids if changed.get(fault_id) == "latent_unrevealed"]
+        hung = sum(1 for fault_id in unit_ids if changed.get(fault_id) == "hung")
+        fault_low = sum(1 for result in found if int(result["fault_misses"], 16) != 0)
+        excited = sum(1 for fault_id in unit_ids if outcome[fault_id]["bit_excited"])
+        print(f"  {unit:16s} {len(unit_ids):9d} {unused:7d} {len(found):10d} {fault_low:9d} "
+              f"{len(found) - fault_low:10d} {hung:5d} {excited:11d}")
+    for fault_id in sorted(changed):
+        sample = samples[fault_id]
+        result = outcome[fault_id]
+        print(f"SAFETY CHANGED top fault {fault_id} ({sample['unit']}): {sample['cell']} {sample['master']} "
+              f"{sample['pin']} stuck-at-{sample['stuck']}, {by_id[fault_id]['outcome']} to {changed[fault_id]}, "
+              f"bits missed by MISMATCHES {result['count_misses']} and by fault {result['fault_misses']}")
+    unrevealed = sum(1 for name in changed.values() if name == "latent_unrevealed")
+    print(f"SAFETY RESULTS top: {level_dir / 'results.csv'}, {len(chosen)} rechecked, {unrevealed} now "
+          f"latent_unrevealed, {len(changed) - unrevealed} now hung, every other row as in the campaign")
+
+
+def merge_recheck(rows, reruns):
+    """The campaign's rows with the outcome of each rerun that failed the
+    compare-bit test (latent_unrevealed) or hung the bus in it. A rerun must
+    repeat its row in everything else."""
+    by_id = {int(row["id"]): row for row in rows}
+    changed = {}
+    for row in reruns:
+        old = by_id[int(row["id"])]
+        differs = [f"{key} {row[key]} against {old[key]}" for key in REPRODUCED if str(row[key]) != old[key]]
+        if row["outcome"] not in (old["outcome"], "latent_unrevealed", "hung"):
+            differs.append(f"outcome {row['outcome']} against {old['outcome']}")
+        if differs:
+            raise CampaignError(f"top fault {row['id']} does not repeat its campaign result: " + ", ".join(differs))
+        if row["outcome"] != old["outcome"]:
+            changed[int(row["id"])] = row["outcome"]
+    merged = [dict(row, outcome=changed[int(row["id"])]) if int(row["id"]) in changed else row for row in rows]
+    return merged, changed
+
+
+def compare_site(netlist_path, sites_path, bit):
+    """Site row of the XOR or XNOR that compares one bit of the replayed
+    result, found from the net u_checker.replayed[bit] through repeaters."""
+    if not netlist_path.is_file():
+        raise CampaignError(f"netlist {netlist_path} not found")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", netlist_path.read_text(), flags=re.S)
+    loads = {}
+    cells = re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", text, re.M | re.S)
+    for master, name, body in cells:
+        pins = dict((pin, plain(net)) for pin, net in
+                    re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body))
+        for pin, net in pins.items():
+            if pin != "Y":
+                loads.setdefault(net, []).append((master, plain(name), pins.get("Y")))
+    start = f"u_checker.replayed[{bit}]"
+    if start not in loads:
+        raise CampaignError(f"{netlist_path}: no cell reads {start}")
+    found = []
+    seen = set()
+    frontier = [start]
+    while frontier:
+        net = frontier.pop()
+        seen.add(net)
+        for master, name, output in loads.get(net, []):
+            if COMPARE_GATE.match(master):
+                found.append(name)
+            elif REPEATER.match(master) and output and output not in seen:
+                frontier.append(output)
+    if len(found) != 1:
+        raise CampaignError(f"{netlist_path}: {len(found)} XOR or XNOR cells read {start}, expected one")
+    if not sites_path.is_file():
+        raise CampaignError(f"site table {sites_path} not found")
+    with sites_path.open(newline="") as handle:
+        rows = [row for row in csv.DictReader(handle) if row.get("cell") == found[0] and row.get("pin") == "Y"]
+    if len(rows) != 1:
+        raise CampaignError(f"{sites_path}: no single site row for {found[0]} Y")
+    return rows[0]
+
+
+def write_compare_sample(args):
+    """The reference fault, then the compare cell of one bit stuck at 0 and
+    at 1, of which one holds the bit at equal and the other at differ."""
+    site = compare_site(args.netlist, args.sites, args.bit)
+    samples = read_samples(args.samples, site["level"])
+    if 1 not in samples:
+        raise CampaignError(f"{args.samples}: no reference fault with id 1")
+    rows = [samples[1]]
+    for stuck in (0, 1):
+        rows.append({"id": len(rows) + 1, "level": site["level"], "unit": site["unit"], "cell": site["cell"],
+                     "master": site["master"], "pin": site["pin"], "net": site["net"], "stuck": stuck})
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    with args.out.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=SAMPLE_COLUMNS)
+        writer.writeheader()
+        writer.writerows({key: row[key] for key in SAMPLE_COLUMNS} for row in rows)
+    print(f"SAFETY COMPARE SITE bit {args.bit}: {site['cell']} {site['master']} {site['pin']} ({site['unit']}) "
+          f"as faults 2 and 3, stuck-at-0 and stuck-at-1, in {args.out}")
 
 
 def main(argv=None):
@@ -776,6 +1014,22 @@ def main(argv=None):
     whole.add_argument("--no-build", action="store_true", help="reuse the models already in --work")
     whole.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL,
                        help="largest number of sites selected in one model, 0 for one model")
+    again = sub.add_parser("recheck", parents=[common],
+                           help="compare-bit test of a finished campaign's top faults without effect")
+    again.add_argument("--campaign", type=Path, required=True, help="work folder of the finished campaign")
+    again.add_argument("--netlist", type=Path, required=True, help="top netlist from which the campaign sampled")
+    again.add_argument("--units", nargs="+", default=RECHECK_UNITS)
+    again.add_argument("-j", "--jobs", type=int, default=8)
+    again.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
+    again.add_argument("--fault-timeout", type=int, default=0, help="seconds per fault, 0 for ten golden runs")
+    again.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL)
+
+    site = sub.add_parser("compare-site", help="sample of the reference fault and one compare bit's cell")
+    site.add_argument("--netlist", type=Path, required=True, help="top netlist")
+    site.add_argument("--sites", type=Path, required=True, help="site table of the netlist")
+    site.add_argument("--samples", type=Path, required=True, help="sample table holding the reference fault")
+    site.add_argument("--bit", type=int, default=5)
+    site.add_argument("--out", type=Path, required=True)
     args = parser.parse_args(argv)
 
     start = time.monotonic()
@@ -786,15 +1040,19 @@ def main(argv=None):
         elif args.command == "golden":
             result = golden(args.level, args.work.resolve(), args.timeout)
             print(f"SAFETY GOLDEN {args.level}: " + " ".join(f"{key}={value}" for key, value in result.items()))
+        elif args.command == "recheck":
+            recheck(args)
+        elif args.command == "compare-site":
+            write_compare_sample(args)
         elif args.command == "run":
             work = args.work.resolve()
             samples = read_samples(args.samples, args.level)
             reference_log = parse_result((work / args.level / "logs" / "golden.log").read_text())
             if reference_log is None:
                 raise CampaignError("no readable golden run; run the golden subcommand first")
-            rows, seconds = run_faults(args.level, work, samples, args.ids, args.jobs, args.seed,
+            rows, results = run_faults(args.level, work, samples, args.ids, args.jobs, args.seed,
                                        args.fault_timeout, reference_log)
-            summarize(args.level, rows, seconds)
+            summarize(args.level, rows, results)
             if args.results:
                 write_results(args.results, rows)
         else:

@@ -10,6 +10,8 @@ SAFETY_PLAN        ?= scripts/safety/campaign_plan.json
 SAFETY_PILOT_PLAN  ?= scripts/safety/pilot_plan.json
 SAFETY_SHORT_PLAN  ?= tests/cases/safety/bench_short_plan.json
 SAFETY_HELD_LOW    ?= tests/cases/safety/bench_fault_held_low.patch
+SAFETY_HELD_BIT    ?= 5
+SAFETY_TWO_BITS    ?= tests/cases/safety/bench_forced_two_bits.patch
 
 SAFETY_TILE_FINAL  ?= $(SAFETY_BUILD)/mxu_tile/results/asap7/mxu_tile/base/6_final.v
 SAFETY_TOP_FINAL   ?= $(SAFETY_BUILD)/ganymede_mxu/results/asap7/ganymede_mxu/base/6_final.v
@@ -19,7 +21,8 @@ SAFETY_TOP_SYNTH   ?= build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yos
 SAFETY_SITES        = $(PYTHON) scripts/safety/fault_sites.py
 SAFETY_CAMPAIGN     = $(PYTHON) scripts/safety/campaign.py
 
-.PHONY: safety-campaign safety-pilot safety-short safety-run
+.PHONY: safety-campaign safety-pilot safety-recheck safety-short safety-short-held-low safety-short-held-bit \
+        safety-short-two-bits safety-run
 
 # Sites, sample and instrumented netlist of one level: $(1) level, $(2)
 # netlist, $(3) plan, $(4) work folder, $(5) options of the level
@@ -62,6 +65,14 @@ safety-campaign:
 	    SAFETY_RUN_JOBS=$(SAFETY_JOBS) > $(SAFETY_WORK)/campaign/campaign.log 2>&1 &
 	@echo "safety-campaign: started in the background, log $(SAFETY_WORK)/campaign/campaign.log"
 
+# Top faults without effect in the checker's units of a finished campaign,
+# run again with the compare-bit test
+safety-recheck:
+	mkdir -p $(SAFETY_WORK)/recheck
+	$(SAFETY_CAMPAIGN) recheck --campaign $(SAFETY_WORK)/campaign --netlist $(SAFETY_TOP_FINAL) \
+	    --work $(SAFETY_WORK)/recheck -j $(SAFETY_JOBS) --build-jobs $(SAFETY_JOBS) 2>&1 \
+	    | tee $(SAFETY_WORK)/recheck/recheck.log; exit $${PIPESTATUS[0]}
+
 safety-pilot:
 	mkdir -p $(SAFETY_WORK)/pilot
 	$(MAKE) --no-print-directory safety-run SAFETY_RUN_WORK=$(SAFETY_WORK)/pilot \
@@ -73,19 +84,56 @@ safety-pilot:
 # =============================================================================
 
 # CI has no routed netlists, so the short run takes the tile's placed
-# database and the top's synthesized netlist. It then runs the top again on
-# a bench that sees fault always low, which must stop at the reference fault.
+# database and the top's synthesized netlist. Three failing cases follow,
+# each on a top model of its own, built with one job so that they can run
+# side by side.
 safety-short:
-	mkdir -p $(SAFETY_WORK)/short $(SAFETY_WORK)/short_held_low
+	mkdir -p $(SAFETY_WORK)/short
 	$(MAKE) --no-print-directory safety-run SAFETY_RUN_WORK=$(SAFETY_WORK)/short \
 	    SAFETY_RUN_PLAN=$(SAFETY_SHORT_PLAN) SAFETY_RUN_TILE=$(SAFETY_TILE_PLACED) SAFETY_RUN_TOP=$(SAFETY_TOP_SYNTH) \
 	    SAFETY_RUN_JOBS=$(SAFETY_SHORT_JOBS) SAFETY_RUN_FIGURES=--sampled-only 2>&1 \
 	    | tee $(SAFETY_WORK)/short/short.log; exit $${PIPESTATUS[0]}
-	if $(SAFETY_CAMPAIGN) campaign --work $(SAFETY_WORK)/short_held_low --limit 1 -j 1 \
-	    --build-jobs $(SAFETY_SHORT_JOBS) --bench-patch $(SAFETY_HELD_LOW) \
+	$(MAKE) --no-print-directory --output-sync=target -j 3 safety-short-held-low safety-short-held-bit \
+	    safety-short-two-bits
+
+# A bench that sees fault always low must stop at the reference fault.
+safety-short-held-low:
+	mkdir -p $(SAFETY_WORK)/short_held_low
+	if $(SAFETY_CAMPAIGN) campaign --work $(SAFETY_WORK)/short_held_low --limit 1 -j 1 --build-jobs 1 \
+	    --bench-patch $(SAFETY_HELD_LOW) \
 	    --top-netlist $(SAFETY_WORK)/short/top/instrumented.v --top-samples $(SAFETY_WORK)/short/top/sample.csv \
 	    > $(SAFETY_WORK)/short_held_low/campaign.log 2>&1; then \
 	    cat $(SAFETY_WORK)/short_held_low/campaign.log; \
 	    echo "safety-short: the bench with fault held low passed"; exit 1; fi
 	cat $(SAFETY_WORK)/short_held_low/campaign.log
 	grep -q "reference fault 1 is not detected" $(SAFETY_WORK)/short_held_low/campaign.log
+
+# The compare cell of one result bit, stuck at 0 and at 1. The value that
+# holds the bit at equal must give latent_unrevealed, the other safe_detected.
+safety-short-held-bit:
+	mkdir -p $(SAFETY_WORK)/short_held_bit/top
+	$(SAFETY_CAMPAIGN) compare-site --netlist $(SAFETY_TOP_SYNTH) --sites $(SAFETY_WORK)/short/top/sites.csv \
+	    --samples $(SAFETY_WORK)/short/top/sample.csv --bit $(SAFETY_HELD_BIT) \
+	    --out $(SAFETY_WORK)/short_held_bit/top/sample.csv
+	$(SAFETY_SITES) instrument --level top --netlist $(SAFETY_TOP_SYNTH) --block rtl/mxu_tile.sv \
+	    --sample $(SAFETY_WORK)/short_held_bit/top/sample.csv --out $(SAFETY_WORK)/short_held_bit/top/instrumented.v
+	$(SAFETY_CAMPAIGN) campaign --work $(SAFETY_WORK)/short_held_bit -j 1 --build-jobs 1 \
+	    --top-netlist $(SAFETY_WORK)/short_held_bit/top/instrumented.v \
+	    --top-samples $(SAFETY_WORK)/short_held_bit/top/sample.csv 2>&1 \
+	    | tee $(SAFETY_WORK)/short_held_bit/campaign.log; exit $${PIPESTATUS[0]}
+	test "$$(awk -F, 'NR > 1 && $$2 > 1 {print $$7}' $(SAFETY_WORK)/short_held_bit/top/results.csv | sort | xargs)" \
+	    = "latent_unrevealed safe_detected"
+
+# A bench that inverts bit 0 along with each tested bit sees every forced
+# compare mismatch whatever the compare does, so its golden run must fail.
+safety-short-two-bits:
+	mkdir -p $(SAFETY_WORK)/short_two_bits
+	$(SAFETY_CAMPAIGN) build --level top --work $(SAFETY_WORK)/short_two_bits --build-jobs 1 \
+	    --netlist $(SAFETY_WORK)/short/top/instrumented.v --samples $(SAFETY_WORK)/short/top/sample.csv \
+	    --bench-patch $(SAFETY_TWO_BITS)
+	if $(SAFETY_CAMPAIGN) golden --level top --work $(SAFETY_WORK)/short_two_bits \
+	    > $(SAFETY_WORK)/short_two_bits/golden.log 2>&1; then \
+	    cat $(SAFETY_WORK)/short_two_bits/golden.log; \
+	    echo "safety-short: the bench that forces two bits passed"; exit 1; fi
+	cat $(SAFETY_WORK)/short_two_bits/golden.log
+	grep -q "forced compares not on their bit alone" $(SAFETY_WORK)/short_two_bits/golden.log

@@ -38,6 +38,7 @@ module safety_tb;
   localparam int READY_LIMIT   = 32;
   localparam int POLL_LIMIT    = 64;
   localparam int EVENT_SETTLE  = 40;
+  localparam int BIT_POLLS     = 16;
   localparam real HCLK_PERIOD  = 2.5;
   localparam real HCLK_PHASE   = 0.3719;
   localparam real CLK_PERIOD   = 0.9434;
@@ -208,6 +209,17 @@ module safety_tb;
   int          skipped         = -1;
   string       latent          = "none";
 
+  // compare-bit test
+  int          applied_layer   = 0;
+  string       bit_test        = "none";
+  logic [31:0] count_misses    = '0;
+  logic [31:0] fault_misses    = '0;
+  int          bit_off_target  = 0;
+  int          forced_bit      = 0;
+  int          forced_sample   = -1;
+  bit          bit_testing     = 1'b0;
+  bit          bit_excited     = 1'b0;
+
   // ===========================================================================
   // Feature and weight data
   // ===========================================================================
@@ -223,11 +235,15 @@ module safety_tb;
   // Stream driver
   // ===========================================================================
 
-  task automatic drive_cycle(input bit beat);
+  task automatic set_inputs(input bit beat);
     for (int word = 0; word < 4; word++) feat_data[64*word +: 64] = next_word();
     for (int word = 0; word < 8; word++) wgt_data[64*word +: 64] = next_word();
     feat_valid = beat;
     wgt_valid  = beat;
+  endtask
+
+  task automatic drive_cycle(input bit beat);
+    set_inputs(beat);
     @(negedge clk);
   endtask
 
@@ -331,6 +347,7 @@ module safety_tb;
     bus_write(REG_PATTERN, LAYER_PATTERN[layer]);
     bus_write(REG_APPLY, 32'd1);
     wait_status_clear(APPLY_PENDING, "apply_handshake");
+    applied_layer = layer;
   endtask
 
   // The next layer is staged one loop ahead and applied on the first beat
@@ -343,6 +360,7 @@ module safety_tb;
       wait (stream_loop >= change * LAYER_LOOPS - 1);
       bus_write(REG_APPLY, 32'd1);
       wait_status_clear(APPLY_PENDING, "apply_handshake");
+      applied_layer = change % LAYERS;
     end
   endtask
 
@@ -408,10 +426,11 @@ module safety_tb;
       $finish;
     end
 
-    if (fault_active && probe_excited) excited = 1'b1;
+    note_excited();
 
     if (monitor_beats && res_valid) check_beat();
     if (monitor_beats) check_compare();
+    if (forced_bit > 0) check_forced_compare();
 
     last_checks_gray     = probe_checks_gray;
     last_mismatches_gray = probe_mismatches_gray;
@@ -478,12 +497,29 @@ module safety_tb;
     if (matched && drained != replayed) blind_compares++;
   endfunction
 
+  // Excitation in the compare-bit test is kept apart, so that the split of
+  // faults without effect rests on the workload and the INJECT test alone.
+  function automatic void note_excited();
+    if (!fault_active || !probe_excited) return;
+    if (bit_testing) bit_excited = 1'b1;
+    else excited = 1'b1;
+  endfunction
+
+  // The forced compare must see the drained and replayed results of its own
+  // sample differ in the forced bit alone, or the bit test proves nothing.
+  function automatic void check_forced_compare();
+    logic [31:0] difference;
+    if (probe_checks_gray == last_checks_gray && probe_mismatches_gray == last_mismatches_gray) return;
+    difference = last_word[last_buffer] ^ last_replayed ^ 32'(last_armed);
+    if (int'(last_number[last_buffer]) != forced_sample || difference != 32'd1 << forced_bit) bit_off_target++;
+  endfunction
+
   // ===========================================================================
   // Fault output monitor
   // ===========================================================================
 
   always @(posedge hclk) begin
-    if (fault_active && probe_excited) excited = 1'b1;
+    note_excited();
     if (window_open && fault && !fault_rose) begin
       fault_rose  = 1'b1;
       rise_sample = int'(probe_sample_number);
@@ -567,6 +603,91 @@ module safety_tb;
     latent = (final_count == initial_count + 1 && (status & STATUS_FAULT) != 0) ? "pass" : "fail";
   endtask
 
+  // ===========================================================================
+  // Compare-bit test
+  // ===========================================================================
+
+  // One beat of lane (tile, lane) under the applied pattern
+  function automatic int beat_sum(input int tile, input int lane);
+    logic [31:0]       pattern;
+    int                position;
+    logic signed [7:0] feature;
+    logic signed [7:0] weight;
+    int                sum;
+
+    pattern = LAYER_PATTERN[applied_layer];
+    sum     = 0;
+    for (int tap = 0; tap < 4; tap++) begin
+      position = int'(pattern[4:0]) + (pattern[8] ? 2 : 1) * lane + (pattern[9] ? 2 : 1) * tap;
+      feature  = position < 32 ? feat_data[8*position +: 8] : 8'sd0;
+      weight   = wgt_data[32*tile + 8*tap +: 8];
+      sum     += int'(feature) * int'(weight);
+    end
+    return sum;
+  endfunction
+
+  // One loop whose sampled lane drains its true result with one bit
+  // inverted. The force is in place well before the drain register loads and
+  // holds until the caller releases it.
+  task automatic stream_forced_loop(input int tile, input int lane, input int index);
+    int result;
+
+    result = 0;
+    repeat (LOOP_BEATS) begin
+      set_inputs(1'b1);
+      result += beat_sum(tile, lane);
+      @(negedge clk);
+    end
+    feat_valid   = 1'b0;
+    wgt_valid    = 1'b0;
+    forced_drain = 32'(result) ^ (32'd1 << index);
+    force_drain(tile, lane);
+  endtask
+
+  // Bits 1 to 31 in turn: CLEAR, one forced loop, then MISMATCHES must grow
+  // by one and fault must be high. A bit whose mismatch does not come within
+  // the poll limit fails, and only a bus that stops answering is a hang.
+  task automatic compare_bit_test();
+    logic [31:0] previous;
+    logic [31:0] count;
+    logic [31:0] status;
+    int          tile;
+    int          lane;
+
+    bit_testing = 1'b1;
+    bus_read(REG_MISMATCHES, previous);
+    for (int index = 1; index < 32 && !hung; index++) begin
+      bus_write(REG_CLEAR, 32'd1);
+      @(negedge clk);
+      forced_sample = int'(probe_sample_number);
+      tile          = int'(probe_sample_number[3:0]);
+      lane          = int'(probe_sample_lane);
+
+      // A checker that samples a lane beyond the tile's cannot be shown an
+      // error in a real lane, so the bit fails.
+      if (lane >= LANES) begin
+        count_misses[index] = 1'b1;
+        fault_misses[index] = 1'b1;
+        continue;
+      end
+
+      forced_bit = index;
+      stream_forced_loop(tile, lane, index);
+      count = previous;
+      for (int poll = 0; poll < BIT_POLLS && !hung && count == previous; poll++)
+        bus_read(REG_MISMATCHES, count);
+      bus_read(REG_STATUS, status);
+      release_drain(tile, lane);
+      forced_bit = 0;
+      if (!hung && count != previous + 1) count_misses[index] = 1'b1;
+      if (!hung && (status & STATUS_FAULT) == 0) fault_misses[index] = 1'b1;
+      previous = count;
+    end
+    bus_write(REG_CLEAR, 32'd1);
+    bit_testing = 1'b0;
+    if (!hung) bit_test = (count_misses | fault_misses) == 0 ? "pass" : "fail";
+  endtask
+
   initial begin
     read_settings();
     open_reference();
@@ -595,8 +716,11 @@ module safety_tb;
     repeat (EVENT_SETTLE) @(negedge hclk);
     read_counters();
 
-    // Closing INJECT test
+    // Closing INJECT and compare-bit tests. In the tile model the checker is
+    // RTL and free of faults, so its compare bits are not tested there.
     latent_test();
+    if (!CHECKER_NETLIST) bit_test = "skipped";
+    else if (!fault_rose && latent == "pass") compare_bit_test();
     report();
     $finish;
   end
@@ -646,6 +770,9 @@ module safety_tb;
                             compares, wrong_compares, wrong_matched, blind_compares)};
     line = {line, $sformatf(" unknown_samples=%0d checks=%0d mismatches=%0d skipped=%0d latent=%s excited=%0d",
                             unknown_samples, checks, mismatches, skipped, latent, excited)};
+    line = {line, $sformatf(" bit_test=%s count_misses=0x%08h fault_misses=0x%08h", bit_test, count_misses,
+                            fault_misses)};
+    line = {line, $sformatf(" bit_off_target=%0d bit_excited=%0d", bit_off_target, bit_excited)};
     line = {line, $sformatf(" hung=%0d hang=%s bus_errors=%0d layers=%0d pairs=%0d rotation_sample=%0d",
                             hung, hang_point, bus_errors, LAYERS, PAIRS, WARMUP_SAMPLES + PAIRS)};
     line = {line, $sformatf(" warmup_cycle=%0d rotation_cycle=%0d cycles=%0d", warmup_cycle, rotation_cycle,
