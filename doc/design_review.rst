@@ -15,7 +15,9 @@ are the review of the clock pins' drivers (section 9.1) and the tile's input
 transition limit (section 11.2), and rows 55 to 67 the review of rank B, the
 second broadcast rank (sections 2.4 and 3), with the fixed balance target
 (section 9.1). Rows 68 to 75 are the review of the feed buffers at the column
-taps and the routed clock rebalance (sections 9.1 and 9.2). Each reviewer had only the statement of work
+taps and the routed clock rebalance (sections 9.1 and 9.2). Rows 76 to 79 are the
+review of a compact outline, which was withdrawn, and rows 80 to 85 the review of
+the checker's fault campaign (sections 5.6 and 5.7). Each reviewer had only the statement of work
 and the changed plan. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
@@ -581,3 +583,90 @@ unless a level is given.
        The north-edge entry of ``clk`` is in the integration notes' pin table
        and the floorplan check, and rank B was reviewed in rows 55 to 67.
      - none
+   * - 76
+     - A 60 to 65 um spine would carry about 2,040 horizontal wires at its
+       worst cut, between rank B's west bank and rank A, at 91 to 99% of the
+       tracks of M4 and M6, against 51% in the released 114 um spine.
+     - serious
+     - The compact outline is withdrawn. Sized from its worst cut, the spine
+       would need 74 to 84 um, for a die only 3 to 8% smaller.
+     - none
+   * - 77
+     - An SRAM bay beyond the tile rows takes the SRAMs and the checker out of
+       the central spine, against the requirements' floorplan.
+     - serious
+     - The SRAMs stay in the spine. Withdrawn with the outline.
+     - none
+   * - 78
+     - About 590 spare cells with tied inputs serve no function, and spare
+       flip-flops would sit outside the scan chains.
+     - serious
+     - No spare cells are added.
+     - none
+   * - 79
+     - The outline's lesser cases: the bay's 256x32 pair inside column 7's
+       halo, 2.85 um between the halos and the die edge, too few rows for the
+       port rank, a longer result path and clock branch, and no drop estimate
+       for fewer bumps.
+     - lesser
+     - Withdrawn with the outline. The released floorplan is unchanged.
+     - none
+   * - 80
+     - A lane fault that shows in 10% of loops changes many result beats, but
+       both loops in which the compare sees its pair can be clean, so judging
+       by result beats would report a miss. With three patterns changed every
+       sample, a pair is always compared under one pattern, since 3 divides
+       96. The capture is taken at rank A's outputs, so rank A is shared.
+     - serious
+     - The campaign records, at each compare, whether the picked-up drained
+       result differs from the fault-free run, and only a compare that
+       matched on a wrong result is a miss. Four patterns change every 32
+       samples, a period of 128 samples. Coverage by design starts after the
+       capture's tap on rank A's wires (section 5.6).
+     - run 026
+   * - 81
+     - A stuck APPLY or INJECT handshake or a stuck ``hreadyout`` would fail
+       the bench and stop the campaign, although it is a behaviour of the
+       faulty block.
+     - serious
+     - Every transfer and handshake has a cycle limit, and hung is a class,
+       dangerous where the result beats differ. Only a crash, a time-out,
+       an unread log or an undecided class stops the campaign.
+     - run 026
+   * - 82
+     - A model build for every fault does not fit the machine time.
+     - serious
+     - One model for each level and each share of at most 2,000 fault sites,
+       with the fault chosen at run time. A pilot of 50 faults a level set
+       the sizes.
+     - runs 025 and 026
+   * - 83
+     - The tile's faults stand for sixteen copies, so a pooled ratio of the
+       sample misstates the array's coverage, and coverage counts dangerous
+       faults only.
+     - serious
+     - A stratified estimate weighted by each unit's fault sites, a tile unit
+       counting sixteen times, with a 95% interval, and units sized by
+       their dangerous faults.
+     - run 026
+   * - 84
+     - A fault that switches the compare's mismatch, the MISMATCHES count or
+       the set of ``fault`` off changes nothing in a window without
+       mismatches, so it would be counted as no effect.
+     - serious
+     - Where ``fault`` did not rise, the run ends with a CLEAR and an INJECT,
+       which must give MISMATCHES one more and ``fault`` high, and then a
+       compare for each bit from 1 to 31 with that bit alone wrong. A fault
+       that fails the first is latent and revealed by INJECT, and one that
+       fails only the second is latent and not revealed.
+     - run 026
+   * - 85
+     - The check-rate figure of 8.25 loops includes the first check's
+       latency, and the detection time of the last pair from reset is about
+       768 loops, not 792.
+     - lesser
+     - Section 5.7 gives the detection time as (captured samples to
+       detection minus one) times INTERVAL, scaled by the skipped share,
+       plus the loops from a capture to the rise of ``fault``. The last
+       pair from reset was simulated: 768.2 loops against 768.1 computed.
+     - run 026

@@ -415,28 +415,36 @@ The replay recomputes the sampled result from data captured at rank A's
 outputs, and the checker picks up the drained word from the result merge's
 output register, the register that drives ``res_data``. A permanent fault is
 therefore seen by the compare when it changes the sampled lane's drained
-result anywhere between these two points: in rank B, the tile input and tap
-registers, the window network, the lane, the drain, and the pair ranks and
-output register of the result merge. A fault there shows only when its pair
-is sampled and the fault is excited under that sample's pattern and data.
+result anywhere between these two points: on rank A's wires beyond the
+capture's tap, in rank B, the tile input and tap registers, the window
+network, the lane, the drain, and the pair ranks and data bits of the result
+merge's output register. A fault there shows only when its pair is sampled
+and the fault is excited under that sample's pattern and data.
 
 The compare cannot see the following faults:
 
-- faults in the port rank and rank A, because the capture is taken after
-  them, so that the replay and the array get the same wrong data and agree
-- faults between the result merge's output register and the ``res_data``
-  pins, because the pickup is taken before them
-- faults in logic that the programmed patterns never use, such as window
+- faults in the port rank, in rank A's registers and on their wires up to the
+  capture's tap, because the replay and the array then get the same wrong
+  data and agree
+- faults in the configuration and loop control that both sides read: the
+  staged and committed pattern and loop length, the sequencer's loop count,
+  and the clock branches of the logic above
+- faults between the result merge's output register and the pins, and on
+  ``res_valid``, because the pickup is made by count and reads the data bits
+  only
+- faults in logic that the programmed patterns never use, such as the window
   selects of a stride or dilation that no layer programs, until a pattern
   uses it
 - faults in the checker's own path (capture, replay buffers, spare lane,
-  compare, counters and record), which can raise ``fault`` without a wrong
-  result, or leave the checker unable to report one
+  compare, counters, crossings and record), which raise ``fault`` without a
+  wrong result, stop or slow the checks, or leave the checker unable to
+  report a mismatch
 
 INJECT inverts bit 0 of the replayed result in one compare. It proves the
 compare's mismatch path, ``MISMATCHES`` and ``fault`` end to end, but it
-cannot reveal a fault that holds any other bit of the compare at equal. The
-measured coverage is given in section 5.7.
+cannot reveal a fault that holds another bit of the compare at equal.
+Software must therefore also watch ``CHECKS`` grow and ``SKIPPED`` stay
+small. The measured coverage is given in section 5.7.
 
 6 Clocks, resets and modes
 --------------------------
