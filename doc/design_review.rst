@@ -623,7 +623,7 @@ unless a level is given.
        matched on a wrong result is a miss. Four patterns change every 32
        samples, a period of 128 samples. Coverage by design starts after the
        capture's tap on rank A's wires (section 5.6).
-     - run 026
+     - run 027
    * - 81
      - A stuck APPLY or INJECT handshake or a stuck ``hreadyout`` would fail
        the bench and stop the campaign, although it is a behaviour of the
@@ -632,14 +632,14 @@ unless a level is given.
      - Every transfer and handshake has a cycle limit, and hung is a class,
        dangerous where the result beats differ. Only a crash, a time-out,
        an unread log or an undecided class stops the campaign.
-     - run 026
+     - run 027
    * - 82
      - A model build for every fault does not fit the machine time.
      - serious
      - One model for each level and each share of at most 2,000 fault sites,
        with the fault chosen at run time. A pilot of 50 faults a level set
        the sizes.
-     - runs 025 and 026
+     - runs 025 and 027
    * - 83
      - The tile's faults stand for sixteen copies, so a pooled ratio of the
        sample misstates the array's coverage, and coverage counts dangerous
@@ -648,7 +648,7 @@ unless a level is given.
      - A stratified estimate weighted by each unit's fault sites, a tile unit
        counting sixteen times, with a 95% interval, and units sized by
        their dangerous faults.
-     - run 026
+     - run 027
    * - 84
      - A fault that switches the compare's mismatch, the MISMATCHES count or
        the set of ``fault`` off changes nothing in a window without
@@ -659,7 +659,7 @@ unless a level is given.
        compare for each bit from 1 to 31 with that bit alone wrong. A fault
        that fails the first is latent and revealed by INJECT, and one that
        fails only the second is latent and not revealed.
-     - run 026
+     - run 027
    * - 85
      - The check-rate figure of 8.25 loops includes the first check's
        latency, and the detection time of the last pair from reset is about
@@ -669,4 +669,4 @@ unless a level is given.
        detection minus one) times INTERVAL, scaled by the skipped share,
        plus the loops from a capture to the rise of ``fault``. The last
        pair from reset was simulated: 768.2 loops against 768.1 computed.
-     - run 026
+     - run 027

@@ -51,11 +51,11 @@ lose some increments while ``fault`` still rises, for example::
 
 Units whose coverage interval was wider than 3 points were given more
 faults: rank A (520 dangerous, 65.9 to 73.8%), the clock tree (800
-dangerous, 49.2 to 56.1%), and both scan units, now taken whole. Run 026
+dangerous, 49.2 to 56.1%), and both scan units, now taken whole. Run 027
 repeats the whole campaign with these changes and gives the figures.
 
 2 Figures of this run
 ---------------------
 
 The stratified coverage of the array was 94.28% (93.64 to 94.92%) over
-10,655 dangerous faults. These figures are superseded by run 026.
+10,655 dangerous faults. These figures are superseded by run 027.

@@ -50,4 +50,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 022-bench-races,2026-12-25,top,bench,,,,,,,,,59277b8,"signoff --only design,bench,gatesim,coverage,mutants,faults all PASS; 12 runs; the 14 interface cases without a run reached 2 to 11 times each; 14 deliberate faults caught; gatesim on run 021 netlists 24/24; coverage 100/100; mutants 30/30 and 20/20"
 023-make-signoff,2026-12-25,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,85741e2,"make signoff from a clean checkout with an empty build folder, uninterrupted, exit 0, 3 h 40 min 12 s; tile SIGNOFF PASS (28); top SIGNOFF PASS (31, record 17/17, faults 14/14); every project check PASS; every stage database equal to run 021's; release 1.2 views (22, 3 estimates)"
 024-bench-counters,2026-12-25,top,bench,,,,,,,,,e8dbc8c,"signoff --only design,bench,gatesim,coverage,mutants,faults all PASS on release 1.2's netlists; counter_read_on_growth reads CHECKS and SKIPPED too (reached 8 times); faults 16/16"
-025-fault-campaign-first,2026-12-25,both,campaign,,,,,,,,,a21a4ef,"first checker fault campaign on release 1.2's final netlists: 6,853 tile and 14,835 top faults; no dangerous fault compared and missed in a unit covered by design; figures step stopped on 5 detections before the first wrong beat; compare-bit recheck moved 110 faults to latent not revealed by INJECT; superseded by run 026"
+025-fault-campaign-first,2026-12-25,both,campaign,,,,,,,,,a21a4ef,"first checker fault campaign on release 1.2's final netlists: 6,853 tile and 14,835 top faults; no dangerous fault compared and missed in a unit covered by design; figures step stopped on 5 detections before the first wrong beat; compare-bit recheck moved 110 faults to latent not revealed by INJECT; superseded by run 027"
