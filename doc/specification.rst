@@ -56,37 +56,40 @@ than the estimate allowed (runs/002). The top's own cells lie almost four
 times over theirs. The estimate counted the logic, while most of the top's
 final cells are buffers that the layout adds to reach sixteen tiles across a
 748 um die. The top's final cells are broken down by unit and by kind in the
-following table (scripts/cell_breakdown.py on the final netlist of run 023).
+following table (scripts/cell_breakdown.py on the final netlist of run 026,
+which equals run 023's).
 Repeaters are slew, fanout and timing buffers, and hold buffers are the delay
 cells that hold repair adds.
 
-=============  =====  ==========  ======  ===========  ======  =========  ======
-Unit           Flops  Latches,    Logic   Clock tree   Hold    Repeaters  Total
+=============  =====  ==========  ======  ===========  ======  =========  =====  ======
+Unit           Flops  Latches,    Logic   Clock tree   Hold    Repeaters  SRAMs  Total
                       gates
-=============  =====  ==========  ======  ===========  ======  =========  ======
-port rank        771           0       0            0   4,750        771   6,292
-rank A           787          14     791            0       6      3,140   4,738
-rank B         1,050          19     787            0       8     15,581  17,445
-sequencer         91           2     234            0      39         43     409
-result merge     772           0     905            0       3      2,486   4,166
-capture          458          14     847            0      68        209   1,596
-spare lane       435          11   6,564            0      51        717   7,778
+=============  =====  ==========  ======  ===========  ======  =========  =====  ======
+port rank        771           0     769            0   4,750      3,892      0  10,182
+rank A           787          14     546            0      10      1,811      0   3,168
+rank B         1,050          19     526            0       2     13,951      0  15,548
+sequencer         91           2     244            0      53         55      0     445
+result merge     772           0   1,033            0       3      2,492      0   4,300
+capture          458          14     869            0     145        920      0   2,406
+spare lane       435          11   6,247            0      61        715      0   7,469
 and compare
-SRAM wrappers      0           0     328            0       2        923   1,259
-control          313           7     987            0       2        394   1,703
-crossings        183           3     328            0     137         59     710
-scan               0           0      10            0   1,527        430   1,967
-clock tree         0           0       0        2,116       0          0   2,116
-total          4,860          70  11,781        2,116   6,593     24,753  50,179
-=============  =====  ==========  ======  ===========  ======  =========  ======
+SRAM wrappers      0           0     257            0       0         50      6     313
+control          313           7     971            0       2        389      0   1,682
+crossings        183           3     309            0      40         54      0     589
+scan               0           0      10            0   1,527        424      0   1,961
+clock tree         0           0       0        2,116       0          0      0   2,116
+total          4,860          70  11,781        2,116   6,593     24,753      6  50,179
+=============  =====  ==========  ======  ===========  ======  =========  =====  ======
 
-The total includes the six SRAMs (under SRAM wrappers), and 8,385 tap cells
-come on top of it. Rank B's repeaters carry the 768-bit broadcast from its two
-banks to the sixteen tiles, and the port rank's hold buffers meet hold on the
-feature and weight inputs, whose registers are clocked through the whole
-insertion delay of the tree. The logic proper,
-flip-flops, latches, gates and logic cells, comes to 16,711 cells, near the
-estimate. The planned sizes are therefore corrected to the placed counts, and
+A cell counts with a unit by its hierarchy name where the netlist keeps one,
+a buffer or inverter with the unit of the cell that drives its chain, and
+any other cell with the unit of the registers that it drives (section 5.7).
+The 8,385 tap cells come on top of the total. Rank B's repeaters carry the
+768-bit broadcast from its two banks to the sixteen tiles, and the port
+rank's hold buffers meet hold on the feature and weight inputs, whose
+registers are clocked through the whole insertion delay of the tree. The
+logic proper, flip-flops, latches, gates and logic cells, comes to 16,711
+cells, near the estimate. The planned sizes are therefore corrected to the placed counts, and
 no cell is added to reach the estimate.
 
 1.2 Lanes per tile

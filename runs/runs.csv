@@ -51,3 +51,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 023-make-signoff,2026-12-25,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,85741e2,"make signoff from a clean checkout with an empty build folder, uninterrupted, exit 0, 3 h 40 min 12 s; tile SIGNOFF PASS (28); top SIGNOFF PASS (31, record 17/17, faults 14/14); every project check PASS; every stage database equal to run 021's; release 1.2 views (22, 3 estimates)"
 024-bench-counters,2026-12-25,top,bench,,,,,,,,,e8dbc8c,"signoff --only design,bench,gatesim,coverage,mutants,faults all PASS on release 1.2's netlists; counter_read_on_growth reads CHECKS and SKIPPED too (reached 8 times); faults 16/16"
 025-fault-campaign-first,2026-12-25,both,campaign,,,,,,,,,a21a4ef,"first checker fault campaign on release 1.2's final netlists: 6,853 tile and 14,835 top faults; no dangerous fault compared and missed in a unit covered by design; figures step stopped on 5 detections before the first wrong beat; compare-bit recheck moved 110 faults to latent not revealed by INJECT; superseded by run 027"
+026-make-signoff,2026-12-25,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,c3953ab,"make signoff from a clean checkout with an empty build folder on a new machine, uninterrupted, exit 0, 4 h 51 min 5 s with CI and the fault campaign beside it; tile SIGNOFF PASS (28); top SIGNOFF PASS (31, record 17/17, faults 18/18); every project check PASS; final databases equal runs 021 and 023; release 1.3 views (22, 3 estimates)"
