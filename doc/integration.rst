@@ -15,11 +15,11 @@ AHB-Lite slave with a ``fault`` output to the safety manager. Its ports and
 registers are given in the ganymede-mxu Interface, and its design in the
 ganymede-mxu Specification.
 
-Each figure in these notes is marked with its run. Release 1.2 (commit
-85741e2) was built and signed off by run 023, one uninterrupted ``make
-signoff`` from a clean checkout with an empty build folder, which gave
-SIGNOFF PASS at both levels with every project check passing. Its layout
-equals that of release 1.1 (run 021) byte for byte. Figures marked with an
+Each figure in these notes is marked with its run. Release 1.3 was built and
+signed off by run 026, one uninterrupted ``make signoff`` of commit c3953ab
+from a clean checkout with an empty build folder, which gave SIGNOFF PASS at
+both levels with every project check passing. Its layout equals that of
+releases 1.2 (run 023) and 1.1 (run 021) byte for byte. Figures marked with an
 earlier run come from a build whose layout of that level was the same or
 whose figure has not been measured again, as each table states.
 
@@ -364,10 +364,104 @@ was committed, and the counters restart at 0. Software repeats steps 3 and 4.
 A write that gets ERROR has no effect. It may be repeated once the condition that
 caused it has cleared (ganymede-mxu Interface, section 6.3).
 
-11 Estimates, weaknesses and open items
+11 Safety analysis
+------------------
+
+The checker is the block's safety mechanism. It recomputes one sampled lane
+result at a time and raises ``fault`` on a mismatch (ganymede-mxu
+Specification, section 5). Its diagnostic coverage of single permanent
+stuck-at faults and its detection time were measured by the fault campaign of
+run 027 on the final netlists of release 1.3, whose layout equals that of
+release 1.2. The method and the figures of each unit are given in the
+Specification, section 5.7.
+
+11.1 Coverage and detection time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The campaign gave the following figures.
+
+==========================================  ==========================
+Figure                                      Value (run 027)
+==========================================  ==========================
+faults simulated                            7,770 tile, 19,456 top
+diagnostic coverage of the array            94.27% (93.64 to 94.91%)
+dangerous faults simulated                  11,910
+captured samples to detection               461 at worst, 48.4 mean
+detection time under load, worst            3,688 loops, 254.5 us
+detection time under load, mean             387 loops, 26.7 us
+==========================================  ==========================
+
+The coverage is a stratified estimate over the units, weighted by their
+fault sites, with each tile unit counted sixteen times, and with a 95%
+interval. No fault of a unit that the compare covers by design was compared
+and missed. The tile's units are covered at 96.6% (lanes) to 100%.
+
+The detection time holds under the load of the Specification, section 5.5
+(64-beat loops, one idle cycle in eight, ``INTERVAL`` 8), at 943.4 ps a cycle.
+It is (captured samples to detection minus one) times ``INTERVAL``, plus the
+8.2 loops from a capture to the rise of ``fault``. No sample is skipped under
+that load. A detection time was checked once end to end, for a fault in the
+last tile and lane pair that the rotation reaches from reset: ``fault`` rose
+at loop 768.2 against 768.1 computed (53.0 us).
+
+11.2 Faults left to the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare cannot see a fault that both the array and the replay share, or
+one that lies after the pickup. The following units hold such faults, with
+the share of their dangerous faults that the campaign saw detected. The
+chip's safety analysis must cover them by other means, such as an end-to-end
+check of layer results.
+
+==================  =========  ==============================================
+Unit                Detected   Reason
+==================  =========  ==============================================
+port rank           0%         before the capture, shared by both sides
+rank A              68.5%      shared up to the capture's tap
+sequencer           33.3%      loop count and pattern shared by both sides
+control             0.7%       configuration registers shared by both sides
+clock tree          51.8%      branches of shared registers
+result merge        91.0%      buffers to ``res_data`` after the pickup
+==================  =========  ==============================================
+
+A fault that the patterns in use never excite shows only when a later
+layer's pattern uses it.
+
+11.3 Latent faults of the checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top faults that change no result beat, most of them in the checker's own
+units (capture, SRAM wrappers, spare lane and compare, counters, crossings
+and control), raise ``fault`` (4,362 faults) or stop or slow the checks
+(667, seen as ``CHECKS`` or ``SKIPPED`` apart from the fault-free run). Of
+the faults that did neither, 85 are latent and revealed by the closing INJECT, and 110 are
+latent and not revealed by it. The unrevealed ones hold a compare bit other
+than bit 0 at equal, or lose some increments of ``MISMATCHES`` while
+``fault`` still rises. They lie in the crossings (74, where the compare's
+cells count), the control registers (33) and the spare lane and compare
+(3).
+
+11.4 What software must watch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software must watch the following, in addition to ``fault``.
+
+- ``CHECKS`` must grow by about one every ``INTERVAL`` loops while layers
+  stream. A count that stops or slows means a check path that is lost,
+  although ``fault`` stays low.
+- ``SKIPPED`` must stay at 0 under the load of section 5.5. Skipped samples
+  lengthen the detection time in proportion.
+- An INJECT written periodically, for example once a layer, must raise
+  ``fault`` and give ``MISMATCHES`` one more at the next compare, with a
+  record whose drained and replayed results differ in bit 0 only. It reveals
+  a latent fault of the compare's mismatch path, the count and ``fault``,
+  but not one that holds another bit of the compare at equal.
+- After a real mismatch, the first-fault record names the tile and lane.
+
+12 Estimates, weaknesses and open items
 ---------------------------------------
 
-11.1 Estimates
+12.1 Estimates
 ~~~~~~~~~~~~~~
 
 The following figures are estimates, for the reasons given.
@@ -385,17 +479,17 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 023, one uninterrupted ``make signoff`` from a
-clean checkout of 85741e2, release 1.2, whose layout equals release 1.1's)
-ended SIGNOFF PASS, with 31 checks passed: setup +10.1 ps at SS, hold +6.4 ps
-at FF, slew, capacitance,
-DRC, LVS, IR drop (2.05%) and equivalence included. The tile's ended SIGNOFF
+The top's latest sign-off (run 026, one uninterrupted ``make signoff`` from a
+clean checkout of c3953ab, release 1.3, whose layout equals releases 1.2 and
+1.1) ended SIGNOFF PASS, with 31 checks passed: setup +10.1 ps at SS, hold
++6.4 ps at FF, slew, capacitance, DRC, LVS, IR drop (2.05%) and equivalence
+included. The tile's ended SIGNOFF
 PASS as well. Every target of the specification that the project checks
 itself was met on the same build, the window of the ``clk`` registers of both
 levels included (43.0 ps at the slow corner and 36.8 ps at the fast one,
 against 60 and 45 ps).
 
-11.2 Known weaknesses
+12.2 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
 The following weaknesses are known. None of them is a missed target, and each
@@ -440,7 +534,7 @@ names the run that shows it.
   timing, since no port shows them, so a change that moved two of them by the
   same number of edges would pass (run 022).
 - The stage stamps ran in a whole ``make signoff`` only from an empty build
-  folder (run 023), where every stage runs. A kept build, a checkout laid anew
+  folder (runs 023 and 026), where every stage runs. A kept build, a checkout laid anew
   over a finished build folder, was tried on the tile's whole flow and on a
   copy of run 020's build with every stage kept, not in a whole ``make
   signoff``.
@@ -451,3 +545,32 @@ names the run that shows it.
   run again. The tile's GDS and SPEF carry the time they were written, so a
   tile finish that runs again makes the top's repair and finish run again
   even where the layout is unchanged.
+- The tile lies 23% under its planned 26,000 cells as synthesized and 14%
+  as placed (runs 002 and 023). The planned size is corrected in the
+  Specification, section 1.1, and no cell is added.
+- The sign-off's bench takes every synchronizer input on the first edge
+  (run 022). The synchronizer orders of the Interface, section 9.3, are
+  reached only by ``make sync-orders``, whose build differs from the sign-off's bench build.
+  It compiles the simulation model of ``mxu_sync`` ahead of the RTL, with its
+  own model of the clock gate cell. signoff 1.6d does not compile the model
+  (signoff/pending), so no sign-off run and no deliberate fault of the
+  faults check reaches the 16 trials of ``checker_races`` with a late edge.
+- In those trials the bench learns on which edge a count or a report arrived
+  from the model's record, not from the ports.
+- The fault campaign counts the compare's XOR cells with the crossings,
+  because they drive the Gray-coded counters, and the dummy loads that the
+  clock tree adds with the clock tree, where a fault can have no effect
+  (run 027).
+- The campaign's compare-bit test forces the sampled lane's drain register to
+  the bench's own sum with one bit inverted. It proves the compare for the
+  picked-up word, not the lane's path to the drain (run 027).
+- The campaign runs four layer patterns. A fault on a window select that
+  only other patterns use counts as no effect on unused logic, so the window
+  network's coverage holds for these patterns only (run 027).
+- The interval of a unit taken whole is given as for a sample, which
+  overstates it. It is wider than 3 points for the crossings (taken whole, 27
+  dangerous faults, 0.0 to 12.5%), the sequencer (whole, 433, 29.0 to 37.8%),
+  the top's scan (whole, 211, 80.4 to 89.9%) and the tile's scan (whole, 97,
+  96.2 to 100%), and for the control registers, of whose 3,364 sites 1,500
+  were sampled (134 dangerous, 0.1 to 4.1%), since the first campaign found
+  few dangerous faults there (run 027).

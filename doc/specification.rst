@@ -449,6 +449,161 @@ cannot reveal a fault that holds another bit of the compare at equal.
 Software must therefore also watch ``CHECKS`` grow and ``SKIPPED`` stay
 small. The measured coverage is given in section 5.7.
 
+5.7 Measured coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+The coverage of section 5.6 was measured by simulating single permanent
+stuck-at-0 and stuck-at-1 faults on the output pins of the final netlists
+(run 027, on the layout of release 1.3, which equals release 1.2's). Tile faults are simulated in the
+tile's final netlist, placed in one of the sixteen tiles drawn at random,
+with the top and the other tiles as RTL. Top faults are simulated in the
+top's final netlist with the tiles as RTL. Every simulation is at zero delay
+and starts from a core reset. Each sampled site of a level sits behind a
+run-time select, so that one model of at most 2,000 sites serves all its
+faults.
+
+A cell counts with a unit by its hierarchy name where the netlist keeps one.
+A buffer or inverter counts with the unit of the cell or port that drives its
+chain, so that the repeaters of rank A's outputs are rank A's. Any other
+cell counts with the unit of the registers that it drives, and a cell that
+drives only clock pins counts with the clock tree (the clock gates of the
+tile). The compare's XOR cells drive the Gray-coded counters and count with
+the crossings.
+
+The workload streams 12-beat loops, each followed by 16 idle cycles, with an
+``INTERVAL`` of 1, so that a check completes about every two loops. Four
+patterns are used in turn, 32 loops each, as the following table gives. The
+period of 128 samples does not divide the rotation of 96 tile and lane
+pairs, so that each pair comes under a new pattern at each visit.
+
+=======  ======  ========  =========
+Pattern  Stride  Dilation  Lane base
+=======  ======  ========  =========
+0        1       1         19
+1        2       1         9
+2        1       2         22
+3        2       2         4
+=======  ======  ========  =========
+
+A fault is applied from a cycle drawn at random from sample 16 to sample 112,
+and the run goes on to sample 504, at least four rotations later. The result
+beats, and at each compare the drained result that the checker picked up, are
+compared with the fault-free run. Each fault then gets exactly one of the
+following classes. The compare-bit test runs in the top's model only, since
+the checker is RTL in the tile's model.
+
+==========================  =====================================================
+Class                       Condition
+==========================  =====================================================
+dangerous, detected         a result beat differs and ``fault`` rises
+dangerous, compared and     a compare matched on a wrong drained result
+missed
+dangerous, not compared     result beats differ, but no compare in the window
+                            picked up a wrong result
+hung                        the bus, APPLY or INJECT stops answering within the
+                            cycle limit (dangerous where result beats differ)
+safe, detected              no result beat differs and ``fault`` rises
+check lost                  ``CHECKS`` or ``SKIPPED`` differ from the fault-free
+                            run
+latent, revealed            a closing CLEAR and INJECT do not give one more
+                            ``MISMATCHES`` and ``fault`` at the next compare
+latent, not revealed        the INJECT test passes, but a compare of a drained
+                            result wrong in one bit alone (each bit from 1 to
+                            31) does not count or raise ``fault``
+no effect, unused           the faulted net never takes the opposite value
+no effect                   the rest
+==========================  =====================================================
+
+Coverage is the share of dangerous faults that are detected. The array's
+figure is a stratified estimate in which each unit is weighted by its fault
+sites, a tile unit counting sixteen times, with a 95% interval. Units were
+sampled with a fixed seed, sized from a first campaign (run 025) so that the
+interval of each unit lies within about 3 points, and units with fewer sites
+were taken whole. The interval of a whole unit is given as for a sample,
+which overstates it.
+
+The following table gives the coverage of each unit. Sites count both stuck
+values of each output pin, and a unit with as many faults as sites was taken
+whole.
+
+=====  =======================  ======  ======  =========  ========  ========  =============
+Level  Unit                     Sites   Faults  Dangerous  Detected  Coverage  95% interval
+                                                                     (%)       (%)
+=====  =======================  ======  ======  =========  ========  ========  =============
+tile   lanes                    31,244   1,500      1,477     1,427      96.6   95.6 to 97.4
+tile   window network            4,242   1,500      1,234     1,234     100.0  99.7 to 100.0
+tile   input and tap registers   4,680   1,500      1,357     1,357     100.0  99.7 to 100.0
+tile   drain                       754     754        746       736      98.7   97.6 to 99.3
+tile   clock gates                 798     798        532       532     100.0  99.3 to 100.0
+tile   scan                      1,718   1,718         97        97     100.0  96.2 to 100.0
+top    port rank                20,364     600        561         0       0.0     0.0 to 0.7
+top    rank A                    6,336   1,200      1,042       714      68.5   65.6 to 71.3
+top    rank B                   31,096   1,500      1,262     1,262     100.0  99.7 to 100.0
+top    sequencer                   890     890        433       144      33.3   29.0 to 37.8
+top    result merge              8,600   1,500      1,487     1,353      91.0   89.4 to 92.3
+top    capture                   4,812   1,500          0         0         -              -
+top    SRAM wrappers             1,766   1,766          0         0         -              -
+top    spare lane and compare   14,938   1,500          0         0         -              -
+top    control                   3,364   1,500        134         1       0.7     0.1 to 4.1
+top    crossings                 1,178   1,178         27         0       0.0    0.0 to 12.5
+top    clock tree                4,232   2,400      1,310       679      51.8   49.1 to 54.5
+top    scan                      3,922   3,922        211       181      85.8   80.4 to 89.9
+=====  =======================  ======  ======  =========  ========  ========  =============
+
+The other classes of each unit are the following.
+
+=====  =======================  ======  ========  ====  ========  =====  ========  ===========  ==========  ======
+Level  Unit                     Missed  Not       Hung  Safe,     Check  Latent,   Latent, not  No effect,  No
+                                        compared        detected  lost   revealed  revealed     unused      effect
+=====  =======================  ======  ========  ====  ========  =====  ========  ===========  ==========  ======
+tile   lanes                         0        50     0         0      0         0            0           2      21
+tile   window network                0         0     0         0      0         0            0          12     254
+tile   input and tap registers       0         0     0         0      0         0            0           0     143
+tile   drain                         0        10     0         0      0         0            0           4       4
+tile   clock gates                   0         0     0         0      0         0            0           0     266
+tile   scan                          0         0     0         0      0         0            0         102    1519
+top    port rank                   561         0     0         0      1         0            0           1      37
+top    rank A                      324         4     0        40      1         0            0           2     115
+top    rank B                        0         0     0         0      0         0            0           4     234
+top    sequencer                   170        43    76        10    117         0            0         257      73
+top    result merge                  0       134     0         2      0         0            0           8       3
+top    capture                       0         0     0      1055     34         0            0         115     296
+top    SRAM wrappers                 0         0     0      1357      2         0            0          28     379
+top    spare lane and compare        0         0     0      1268     17         0            3          34     178
+top    control                     117         0    25         6    313        59           33         517     429
+top    crossings                    12         2    44       274    132        17           74         217     406
+top    clock tree                  544        57    31       332     45         9            0          27     676
+top    scan                         14         7    11        18      5         0            0         761    2925
+=====  =======================  ======  ========  ====  ========  =====  ========  ===========  ==========  ======
+
+No unit that section 5.6 gives as covered had a fault compared and missed:
+every tile unit, rank B and the result merge. A compare that matches on a
+wrong drained result means that the replay was given the same wrong data, so
+each of the 324 such faults of rank A lies before the capture's tap, where
+section 5.6 places it outside the coverage. The undetected dangerous faults
+of the covered units were not compared: no compare in their window of 393 to
+488 samples picked up a wrong result. Of the result merge's 134, most drive
+the ``res_data`` pins or the buffers before them, after the pickup.
+
+The port rank is missed whole. The sequencer, the control registers and the
+clock tree are detected only where a fault reaches logic that the two sides
+do not share (33.3%, 0.7% and 51.8%), as section 5.6 states.
+Faults of the checker's own units (capture, SRAM wrappers, spare lane and
+compare) change no result beat. They raise ``fault`` (3,680 faults), stop or
+slow the checks (53), or stay latent (3, none of which INJECT reveals).
+
+Over the whole array, weighted by fault sites, 94.27% of the dangerous
+faults are detected (93.64 to 94.91%, over 11,910 dangerous faults
+simulated). A detected fault raised ``fault`` at worst 461 and on average
+48.4 captured samples after its first wrong beat. Twenty faults raised it on
+a sample compared before their first wrong beat and count as one sample.
+Under the load of section 5.5 (``INTERVAL`` 8, no sample skipped) this gives
+a detection time of (samples minus one) times 8 loops plus the 8.2 loops from
+a capture to the rise of ``fault``: 3,688 loops (254.5 us) at worst and 387
+loops (26.7 us) on average. A fault in the last pair that the rotation
+reaches from reset, simulated under that load, raised ``fault`` at loop
+768.2 against 768.1 computed.
+
 6 Clocks, resets and modes
 --------------------------
 

@@ -52,3 +52,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 024-bench-counters,2026-12-25,top,bench,,,,,,,,,e8dbc8c,"signoff --only design,bench,gatesim,coverage,mutants,faults all PASS on release 1.2's netlists; counter_read_on_growth reads CHECKS and SKIPPED too (reached 8 times); faults 16/16"
 025-fault-campaign-first,2026-12-25,both,campaign,,,,,,,,,a21a4ef,"first checker fault campaign on release 1.2's final netlists: 6,853 tile and 14,835 top faults; no dangerous fault compared and missed in a unit covered by design; figures step stopped on 5 detections before the first wrong beat; compare-bit recheck moved 110 faults to latent not revealed by INJECT; superseded by run 027"
 026-make-signoff,2026-12-25,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,c3953ab,"make signoff from a clean checkout with an empty build folder on a new machine, uninterrupted, exit 0, 4 h 51 min 5 s with CI and the fault campaign beside it; tile SIGNOFF PASS (28); top SIGNOFF PASS (31, record 17/17, faults 18/18); every project check PASS; final databases equal runs 021 and 023; release 1.3 views (22, 3 estimates)"
+027-fault-campaign,2026-12-25,both,campaign,,,,,,,,,c3953ab,"checker fault campaign on run 026 final netlists (equal to release 1.2): 7,770 tile and 19,456 top faults; no fault compared and missed in a unit covered by design; array coverage 94.27% (93.64 to 94.91) over 11,910 dangerous; worst 461 samples to detection (3,688 loops, 254.5 us under the check-rate load), mean 48.4 (387 loops, 26.7 us); 85 latent revealed by INJECT, 110 not"
