@@ -422,6 +422,8 @@ sequencer           33.3%      loop count and pattern shared by both sides
 control             0.7%       configuration registers shared by both sides
 clock tree          51.8%      branches of shared registers
 result merge        91.0%      buffers to ``res_data`` after the pickup
+crossings           0%         APPLY handshake and reset synchronizers
+scan, top           85.8%      scan enables, partly of shared registers
 ==================  =========  ==============================================
 
 A fault that the patterns in use never excite shows only when a later
@@ -434,12 +436,12 @@ Top faults that change no result beat, most of them in the checker's own
 units (capture, SRAM wrappers, spare lane and compare, counters, crossings
 and control), raise ``fault`` (4,362 faults) or stop or slow the checks
 (667, seen as ``CHECKS`` or ``SKIPPED`` apart from the fault-free run). Of
-the faults that did neither, 85 are latent and revealed by the closing INJECT, and 110 are
-latent and not revealed by it. The unrevealed ones hold a compare bit other
-than bit 0 at equal, or lose some increments of ``MISMATCHES`` while
-``fault`` still rises. They lie in the crossings (74, where the compare's
-cells count), the control registers (33) and the spare lane and compare
-(3).
+the faults that did neither, 85 are latent and revealed by the closing
+INJECT, and 110 are latent and not revealed by it. The unrevealed ones hold a
+compare bit other than bit 0 at equal, or lose some increments of
+``MISMATCHES`` while ``fault`` still rises. They lie in the crossings (74,
+where the compare's cells count), the control registers (33) and the spare
+lane and compare (3).
 
 11.4 What software must watch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +451,8 @@ Software must watch the following, in addition to ``fault``.
 - ``CHECKS`` must grow by about one every ``INTERVAL`` loops while layers
   stream. A count that stops or slows means a check path that is lost,
   although ``fault`` stays low.
-- ``SKIPPED`` must stay at 0 under the load of section 5.5. Skipped samples
+- ``SKIPPED`` must stay at 0 under the load of the Specification, section
+  5.5. Skipped samples
   lengthen the detection time in proportion.
 - An INJECT written periodically, for example once a layer, must raise
   ``fault`` and give ``MISMATCHES`` one more at the next compare, with a

@@ -61,25 +61,24 @@ which equals run 023's).
 Repeaters are slew, fanout and timing buffers, and hold buffers are the delay
 cells that hold repair adds.
 
-=============  =====  ==========  ======  ===========  ======  =========  =====  ======
-Unit           Flops  Latches,    Logic   Clock tree   Hold    Repeaters  SRAMs  Total
-                      gates
-=============  =====  ==========  ======  ===========  ======  =========  =====  ======
-port rank        771           0     769            0   4,750      3,892      0  10,182
-rank A           787          14     546            0      10      1,811      0   3,168
-rank B         1,050          19     526            0       2     13,951      0  15,548
-sequencer         91           2     244            0      53         55      0     445
-result merge     772           0   1,033            0       3      2,492      0   4,300
-capture          458          14     869            0     145        920      0   2,406
-spare lane       435          11   6,247            0      61        715      0   7,469
-and compare
-SRAM wrappers      0           0     257            0       0         50      6     313
-control          313           7     971            0       2        389      0   1,682
-crossings        183           3     309            0      40         54      0     589
-scan               0           0      10            0   1,527        424      0   1,961
-clock tree         0           0       0        2,116       0          0      0   2,116
-total          4,860          70  11,781        2,116   6,593     24,753      6  50,179
-=============  =====  ==========  ======  ===========  ======  =========  =====  ======
+======================  =====  ==========  ======  ===========  ======  =========  =====  ======
+Unit                    Flops  Latches,    Logic   Clock tree   Hold    Repeaters  SRAMs  Total
+                               gates
+======================  =====  ==========  ======  ===========  ======  =========  =====  ======
+port rank                 771           0     769            0   4,750      3,892      0  10,182
+rank A                    787          14     546            0      10      1,811      0   3,168
+rank B                  1,050          19     526            0       2     13,951      0  15,548
+sequencer                  91           2     244            0      53         55      0     445
+result merge              772           0   1,033            0       3      2,492      0   4,300
+capture                   458          14     869            0     145        920      0   2,406
+spare lane and compare    435          11   6,247            0      61        715      0   7,469
+SRAM wrappers               0           0     257            0       0         50      6     313
+control                   313           7     971            0       2        389      0   1,682
+crossings                 183           3     309            0      40         54      0     589
+scan                        0           0      10            0   1,527        424      0   1,961
+clock tree                  0           0       0        2,116       0          0      0   2,116
+total                   4,860          70  11,781        2,116   6,593     24,753      6  50,179
+======================  =====  ==========  ======  ===========  ======  =========  =====  ======
 
 A cell counts with a unit by its hierarchy name where the netlist keeps one,
 a buffer or inverter with the unit of the cell that drives its chain, and
@@ -454,9 +453,9 @@ small. The measured coverage is given in section 5.7.
 
 The coverage of section 5.6 was measured by simulating single permanent
 stuck-at-0 and stuck-at-1 faults on the output pins of the final netlists
-(run 027, on the layout of release 1.3, which equals release 1.2's). Tile faults are simulated in the
-tile's final netlist, placed in one of the sixteen tiles drawn at random,
-with the top and the other tiles as RTL. Top faults are simulated in the
+(run 027, on the layout of release 1.3, which equals release 1.2's). Tile
+faults are simulated in the tile's final netlist, placed in one of the
+sixteen tiles drawn at random, with the top and the other tiles as RTL. Top faults are simulated in the
 top's final netlist with the tiles as RTL. Every simulation is at zero delay
 and starts from a core reset. Each sampled site of a level sits behind a
 run-time select, so that one model of at most 2,000 sites serves all its
@@ -492,27 +491,26 @@ compared with the fault-free run. Each fault then gets exactly one of the
 following classes. The compare-bit test runs in the top's model only, since
 the checker is RTL in the tile's model.
 
-==========================  =====================================================
-Class                       Condition
-==========================  =====================================================
-dangerous, detected         a result beat differs and ``fault`` rises
-dangerous, compared and     a compare matched on a wrong drained result
-missed
-dangerous, not compared     result beats differ, but no compare in the window
-                            picked up a wrong result
-hung                        the bus, APPLY or INJECT stops answering within the
-                            cycle limit (dangerous where result beats differ)
-safe, detected              no result beat differs and ``fault`` rises
-check lost                  ``CHECKS`` or ``SKIPPED`` differ from the fault-free
-                            run
-latent, revealed            a closing CLEAR and INJECT do not give one more
-                            ``MISMATCHES`` and ``fault`` at the next compare
-latent, not revealed        the INJECT test passes, but a compare of a drained
-                            result wrong in one bit alone (each bit from 1 to
-                            31) does not count or raise ``fault``
-no effect, unused           the faulted net never takes the opposite value
-no effect                   the rest
-==========================  =====================================================
+==============================  =====================================================
+Class                           Condition
+==============================  =====================================================
+dangerous, detected             a result beat differs and ``fault`` rises
+dangerous, compared and missed  a compare matched on a wrong drained result
+dangerous, not compared         result beats differ, but no compare in the window
+                                picked up a wrong result
+hung                            the bus, APPLY or INJECT stops answering within the
+                                cycle limit (dangerous where result beats differ)
+safe, detected                  no result beat differs and ``fault`` rises
+check lost                      ``CHECKS`` or ``SKIPPED`` differ from the fault-free
+                                run
+latent, revealed                a closing CLEAR and INJECT do not give one more
+                                ``MISMATCHES`` and ``fault`` at the next compare
+latent, not revealed            the INJECT test passes, but a compare of a drained
+                                result wrong in one bit alone (each bit from 1 to
+                                31) does not count or raise ``fault``
+no effect, unused               the faulted net never takes the opposite value
+no effect                       the rest
+==============================  =====================================================
 
 Coverage is the share of dangerous faults that are detected. The array's
 figure is a stratified estimate in which each unit is weighted by its fault
