@@ -31,7 +31,7 @@ another run is named. Its layout equals that of releases 1.2 (run 023) and
 | Throughput | 384 MACs per cycle | 384.00 (bench, test=workload) | 026 | c3953ab |
 | Check rate, 64-beat loops, one idle cycle in eight | a check at least every 10 loops | a check every 8.25 loops (bench, test=check_rate) | 026 | c3953ab |
 | Port to tap | at most 5 cycles | 5 edges for every tile and port group on the routed netlists | 026 | c3953ab |
-| Tile outline | 1.5:1 at 54%, ports on the long edge facing the spine, M1 to M6 | 1.491:1, 54.05%, pins on the spine edge, M1 to M6 | 026 | c3953ab |
+| Tile outline | 1.5:1 at 54%, ports on the long edge facing the spine, M1 to M6 | 1.491:1; 54.05% placed (run 005), 58.48% final with the clock tree and hold buffers; pins on the spine edge, M1 to M6 | 026, 005 | c3953ab, 58b1611 |
 | Top outline | two rows of eight mirrored tiles, channels at most 8 um, features and weights west, results east, AHB north, signals M1 to M7, power M8 and M9 | R0 and MX rows, 7.977 um channels, every port on its side, M8 and M9 straps of both nets | 026 | c3953ab |
 | SLVT cells | at most 25% per level | 0% at both levels | 026 | c3953ab |
 | Static IR drop | 3% per rail, shared as 0.5% tile and 2.5% top | tile 0.45%, top 2.05% VDD and 1.90% VSS | 026 | c3953ab |
