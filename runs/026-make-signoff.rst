@@ -46,7 +46,10 @@ top 6_final.odb                 a39e96eb7a6b0bdd77e2a2a4803705766d162820771b4d45
 tile 6_final.odb                e3b27d5ce8ed852eedf004492caa985c800cdc0aaef153997f7824c790f70ce9
 ==============================  ====================================================================
 
-The routed top is therefore the picture of run 023 (runs/023-top-routed.png).
+The picture of the routed top (``make top-image TOP_STAGE=6_final``, after
+the run) equals run 023's byte for byte:
+
+.. image:: 023-top-routed.png
 
 2 Sign-off
 ----------
