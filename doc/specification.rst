@@ -443,10 +443,11 @@ The compare cannot see the following faults:
   report a mismatch
 
 INJECT inverts bit 0 of the replayed result in one compare. It proves the
-compare's mismatch path, ``MISMATCHES`` and ``fault`` end to end, but it
-cannot reveal a fault that holds another bit of the compare at equal.
-Software must therefore also watch ``CHECKS`` grow and ``SKIPPED`` stay
-small. The measured coverage is given in section 5.7.
+compare's mismatch path for bit 0, one increment of ``MISMATCHES`` and
+``fault`` end to end. It cannot reveal a fault that holds another bit of the
+compare at equal, or a fault of the ``MISMATCHES`` counter that loses only
+the increments from some count values. Software must therefore also watch
+``CHECKS`` grow and ``SKIPPED`` stay small. The measured coverage is given in section 5.7.
 
 5.7 Measured coverage
 ~~~~~~~~~~~~~~~~~~~~~
