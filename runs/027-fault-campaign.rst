@@ -91,7 +91,10 @@ faults in rank A, the clock tree and the scan units. The compare-bit test now
 runs in every top fault that leaves ``fault`` low and passes the INJECT test.
 It failed in 215 faults, of which 110 end as latent and not revealed by
 INJECT, and the others fall in an earlier class (dangerous, hung or check
-lost). The 20 faults that raised ``fault`` on a sample
+lost). Of the 110, 40 lose some increments of MISMATCHES while ``fault``
+rises at every forced bit, which the closing INJECT, a single increment,
+cannot show. The Specification, section 5.6, claimed that INJECT proves
+MISMATCHES end to end, and now says that it proves one increment. The 20 faults that raised ``fault`` on a sample
 compared before their first wrong beat count as detected in one sample.
 
 2 Figures
