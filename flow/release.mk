@@ -14,7 +14,7 @@ RELEASE_COMMIT   ?= $(shell git describe --always --dirty)
 CHECKOUT_COMMIT   = $(shell git describe --always --dirty)
 
 TILE_DATABASE     = $(TILE_RESULTS)/6_final.odb
-TOP_DATABASE      = $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.odb
+TOP_DATABASE      = $(patsubst $(CURDIR)/%,%,$(TOP_PRODUCT))/6_final.odb
 
 .PHONY: release-views release-liberty release-copy release-manifest
 
@@ -39,7 +39,7 @@ release-liberty:
 	        RUN_SCRIPT=$(abspath flow/mxu_tile/abstract.tcl) RUN_LOG_NAME_STEM=release_$$corner || exit 1; \
 	done
 	for corner in $(RELEASE_CORNERS); do \
-	    $(TOP_ORFS) run CORNERS=$$corner TOP_VIEWS_DIR=$(abspath $(TOP_RELEASE)) \
+	    $(TOP_ORFS) FLOW_VARIANT=$(TOP_PRODUCT_VARIANT) run CORNERS=$$corner TOP_VIEWS_DIR=$(abspath $(TOP_RELEASE)) \
 	        RUN_SCRIPT=$(CURDIR)/flow/ganymede_mxu/abstract.tcl RUN_LOG_NAME_STEM=release_$$corner || exit 1; \
 	done
 
@@ -52,11 +52,11 @@ release-copy:
 	mkdir -p $(TILE_RELEASE) $(TOP_RELEASE)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RELEASE)/mxu_tile.gds
 	cp $(TILE_RESULTS)/6_final.v   $(TILE_RELEASE)/mxu_tile.v
-	cp $(TOP_RESULTS)/6_final.gds  $(TOP_RELEASE)/ganymede_mxu.gds
-	cp $(TOP_RESULTS)/6_final.v    $(TOP_RELEASE)/ganymede_mxu.v
+	cp $(TOP_PRODUCT)/6_final.gds  $(TOP_RELEASE)/ganymede_mxu.gds
+	cp $(TOP_PRODUCT)/6_final.v    $(TOP_RELEASE)/ganymede_mxu.v
 	for corner in $(RELEASE_CORNERS); do \
 	    cp $(TILE_RESULTS)/6_final.spef $(TILE_RELEASE)/mxu_tile_$$corner.spef || exit 1; \
-	    cp $(TOP_RESULTS)/6_final.spef  $(TOP_RELEASE)/ganymede_mxu_$$corner.spef || exit 1; \
+	    cp $(TOP_PRODUCT)/6_final.spef  $(TOP_RELEASE)/ganymede_mxu_$$corner.spef || exit 1; \
 	done
 	for mode in func shift; do \
 	    cp constraints/mxu_tile.$$mode.sdc     $(TILE_RELEASE)/ || exit 1; \

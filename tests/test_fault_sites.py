@@ -20,7 +20,9 @@ LIBERTY = [LIBERTY_DIR / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
            LIBERTY_DIR / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"]
 
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "scripts" / "safety"))
 from scan_shift_sim import CLOCK_GATE_MODEL  # noqa: E402
+import fault_sites as sites_module  # noqa: E402
 
 
 def fault_sites(*arguments):
@@ -37,7 +39,8 @@ def with_liberty(*arguments):
 
 
 def sites(work, netlist, level="tile"):
-    return fault_sites(*with_liberty("sites", "--level", level, "--netlist", CASES / netlist,
+    path = netlist if isinstance(netlist, Path) else CASES / netlist
+    return fault_sites(*with_liberty("sites", "--level", level, "--netlist", path,
                                      "--sites", work / "sites.csv", "--population", work / "population.csv"))
 
 
@@ -94,6 +97,62 @@ def test_top_units_and_tile_block(tmp_path):
     assert "hard block mxu_tile 1 instances" in output
 
 
+def test_eco_cells_go_by_clock_domain(tmp_path):
+    code, output = sites(tmp_path, "sites_top_eco.v", level="top")
+    assert code == 0, output
+    units = {row["cell"]: (row["unit"], row["method"]) for row in read(tmp_path / "sites.csv")}
+    assert units["eco_bit_0_cell"] == ("control", "clock domain")
+    assert units["eco_bit_next_0_cell"] == ("control", "clock domain")
+    assert units["eco_reset_cell"] == ("control", "clock domain")
+    assert units["eco_select_next_0_cell"] == ("spare_compare", "clock domain")
+    assert units["eco_flip_0_cell"] == ("spare_compare", "clock domain")
+    assert units["eco_replayed_0_cell"] == ("spare_compare", "clock domain")
+    assert units["u_ahb_regs.inject_bit[0]$_SDFFE_PN0P_"] == ("control", "hierarchy")
+    assert units["u_checker.inject_select[0]$_SDFFE_PP0P_"] == ("spare_compare", "hierarchy")
+    assert "method clock domain            6 output pins" in output
+
+
+def eco_variant(tmp_path, cells):
+    text = (CASES / "sites_top_eco.v").read_text().replace("endmodule", cells + "endmodule")
+    (tmp_path / "variant.v").write_text(text)
+    return sites(tmp_path, tmp_path / "variant.v", level="top")
+
+
+def test_eco_cell_on_scan_enable_alone_takes_the_other_rules(tmp_path):
+    code, output = eco_variant(tmp_path, """ wire se_tap;
+ BUFx2_ASAP7_75t_R eco_tap_0_cell (.A(se),
+    .Y(se_tap));
+ SDFHx1_ASAP7_75t_R \\u_checker.report_valid$_DFF_P_  (.CLK(clknet),
+    .D(report_n),
+    .SE(se_tap),
+    .SI(report_n),
+    .QN());
+""")
+    assert code == 0, output
+    units = {row["cell"]: (row["unit"], row["method"]) for row in read(tmp_path / "sites.csv")}
+    assert units["eco_tap_0_cell"] == ("scan", "driven register")
+
+
+def test_eco_cell_of_both_clocks_fails(tmp_path):
+    code, output = eco_variant(tmp_path, """ wire mixed;
+ AND2x2_ASAP7_75t_R eco_mixed_cell (.A(bit_n),
+    .B(select_n),
+    .Y(mixed));
+ SDFHx1_ASAP7_75t_R \\u_checker.report_valid$_DFF_P_  (.CLK(clknet),
+    .D(mixed),
+    .SE(se),
+    .SI(report_n),
+    .QN());
+ SDFHx1_ASAP7_75t_R \\u_ahb_regs.error_tail$_DFF_P_  (.CLK(hclknet),
+    .D(mixed),
+    .SE(se),
+    .SI(bit_n),
+    .QN());
+""")
+    assert code == 1, output
+    assert "ECO cell eco_mixed_cell has no single clock domain (clk, hclk)" in output
+
+
 @pytest.mark.parametrize("netlist, message", [
     ("sites_unknown_cell.v", "unknown cell master NAND9xp5_ASAP7_75t_R"),
     ("sites_unparsed.v", "sites_unparsed.v:92: cannot parse statement at 'always'"),
@@ -133,6 +192,70 @@ def test_sample_is_stratified_and_repeatable(tmp_path):
     assert counts == {"clock_gate": 2, "drain": 3, "input_tap": 2, "lane": 4, "scan": 2}
     assert [row["id"] for row in first] == [str(number) for number in range(1, 15)]
     assert len({(row["cell"], row["pin"], row["stuck"]) for row in first[1:]}) == 13
+
+
+def site_rows(unit, cells):
+    return [{"level": "tile", "unit": unit, "method": "hierarchy", "cell": cell, "master": "DFFHQNx1_ASAP7_75t_R",
+             "pin": "QN", "net": f"{cell}_q"} for cell in cells]
+
+
+REFERENCE_CELL = "g_lane[0].lane_unit/accumulator[0]$_DFF_P_"
+CARRY_PLAN = {"seed": 4, "levels": {"tile": {"lane": 20, "drain": "all"}}}
+
+
+def earlier_sample():
+    rows = site_rows("lane", [REFERENCE_CELL] + [f"lane_{number:02d}" for number in range(49)])
+    rows += site_rows("drain", [f"drain_{number}" for number in range(3)])
+    sample = sites_module.draw_sample("tile", rows, CARRY_PLAN)
+    return rows, [{key: str(value) for key, value in row.items()} for row in sample]
+
+
+def test_carried_sample_keeps_ids_and_adds_new_cells_at_the_unit_rate():
+    rows, sample = earlier_sample()
+    lost = next(row["cell"] for row in sample[1:] if row["unit"] == "lane")
+    changed = [row for row in rows if row["cell"] != lost]
+    changed += site_rows("lane", [f"eco_{number}_cell" for number in range(10)]) + site_rows("drain", ["eco_d_cell"])
+    earlier = {"sample": sample, "cells": {row["cell"] for row in rows}, "summary": {}}
+    carried = sites_module.draw_sample("tile", changed, CARRY_PLAN, earlier)
+
+    before = {(row["cell"], row["stuck"]): int(row["id"]) for row in sample}
+    after = {(row["cell"], str(row["stuck"])): row["id"] for row in carried}
+    kept = [key for key in before if key in after]
+    assert all(before[key] == after[key] for key in kept)
+    assert len(kept) == len(sample) - sum(1 for row in sample if row["cell"] == lost)
+    assert carried[0]["id"] == 1 and carried[0]["unit"] == "reference"
+
+    lane = earlier["summary"]["lane"]
+    assert (lane["kept"] + lane["lost"], lane["replaced"], lane["new_sites"]) == (20, lane["lost"], 20)
+    assert lane["new"] == round(20 * 20 / 98) == 4
+    assert earlier["summary"]["drain"]["new"] == 2
+    assert sum(1 for row in carried if row["unit"] == "lane") == 24
+    new_ids = sorted(row["id"] for row in carried if (row["cell"], str(row["stuck"])) not in before)
+    assert new_ids == list(range(len(sample) + 1, len(sample) + 1 + len(new_ids)))
+
+
+def test_carried_sample_repeats_itself_and_the_earlier_draw():
+    rows, sample = earlier_sample()
+    earlier = {"sample": sample, "cells": {row["cell"] for row in rows}, "summary": {}}
+    again = sites_module.draw_sample("tile", rows, CARRY_PLAN, earlier)
+    assert [(row["id"], row["cell"], str(row["stuck"])) for row in again] == \
+        [(int(row["id"]), row["cell"], row["stuck"]) for row in sample]
+
+
+def test_carried_sample_of_another_reference_fails():
+    rows, sample = earlier_sample()
+    sample[0]["stuck"] = "0"
+    earlier = {"sample": sample, "cells": {row["cell"] for row in rows}, "summary": {}}
+    with pytest.raises(sites_module.SiteError, match="fault 1 is not this netlist's reference fault"):
+        sites_module.draw_sample("tile", rows, CARRY_PLAN, earlier)
+
+
+def test_carried_sample_larger_than_the_plan_fails():
+    rows, sample = earlier_sample()
+    earlier = {"sample": sample, "cells": {row["cell"] for row in rows}, "summary": {}}
+    plan = {"seed": 4, "levels": {"tile": {"lane": 12, "drain": "all"}}}
+    with pytest.raises(sites_module.SiteError, match="earlier faults of tile lane are carried, more than"):
+        sites_module.draw_sample("tile", rows, plan, earlier)
 
 
 def test_sample_without_a_unit_fails(tmp_path):

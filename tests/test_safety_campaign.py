@@ -19,7 +19,7 @@ GOLDEN = {"checks": 504, "skipped": 0, "bit_test": "pass"}
 def run(**changes):
     """A fault run with no effect, changed by keyword."""
     result = {"wrong_beats": 0, "fault_rose": 0, "hung": 0, "wrong_matched": 0, "wrong_compares": 0,
-              "blind_compares": 0, "checks": 504, "skipped": 0, "latent": "pass", "excited": 1,
+              "blind_compares": 0, "checks": 504, "skipped": 0, "walk": "pass", "excited": 1,
               "bit_test": "pass"}
     result.update(changes)
     return result
@@ -34,11 +34,11 @@ def run(**changes):
     ({"wrong_beats": 12, "wrong_compares": 2, "wrong_matched": 2}, "dangerous_missed"),
     ({"wrong_beats": 12}, "dangerous_not_compared"),
     ({"wrong_beats": 12, "hung": 1}, "hung_dangerous"),
-    ({"hung": 1, "latent": "none", "checks": -1}, "hung"),
+    ({"hung": 1, "walk": "none", "checks": -1}, "hung"),
     ({"fault_rose": 1, "checks": 480}, "safe_detected"),
     ({"checks": 440}, "check_lost"),
     ({"skipped": 3}, "check_lost"),
-    ({"latent": "fail", "bit_test": "none"}, "latent_revealed"),
+    ({"walk": "fail", "bit_test": "none"}, "latent_revealed"),
     ({"blind_compares": 1}, "latent_unrevealed"),
     ({"bit_test": "fail"}, "latent_unrevealed"),
     ({"bit_test": "fail", "excited": 0}, "latent_unrevealed"),
@@ -55,9 +55,9 @@ def test_mismatch_without_fault_is_undecided():
         campaign.classify(run(wrong_beats=12, wrong_compares=1), GOLDEN)
 
 
-def test_unfinished_inject_test_is_undecided():
-    with pytest.raises(campaign.CampaignError, match="INJECT"):
-        campaign.classify(run(latent="none"), GOLDEN)
+def test_unfinished_walk_is_undecided():
+    with pytest.raises(campaign.CampaignError, match="injection walk"):
+        campaign.classify(run(walk="none"), GOLDEN)
 
 
 def test_missing_compare_bit_test_is_undecided():
@@ -78,8 +78,9 @@ def test_tile_model_skips_the_compare_bit_test():
 
 def test_complete_log_is_read():
     fields = campaign.parse_result((CASES / "bench_result.log").read_text())
-    assert fields["wrong_beats"] == 223 and fields["detect_sample"] == 206 and fields["latent"] == "pass"
+    assert fields["wrong_beats"] == 223 and fields["detect_sample"] == 206 and fields["walk"] == "pass"
     assert fields["bit_test"] == "none" and fields["fault_misses"] == "0x00000000"
+    assert fields["walk_misses"] == "0x00000000"
 
 
 def test_log_without_end_is_unread():
@@ -89,6 +90,19 @@ def test_log_without_end_is_unread():
 def test_garbled_result_is_unread():
     text = (CASES / "bench_result.log").read_text().replace("wrong_beats=223", "wrong_beats 223")
     assert campaign.parse_result(text) is None
+
+
+def test_resumed_run_takes_only_complete_logs_of_the_same_run(tmp_path):
+    plusargs = ["+mode=fault", "+reference=reference", "+fault_id=1", "+fault_tile=14", "+apply_cycle=1985",
+                "+cycle_limit=40000"]
+    log = tmp_path / "fault_1.log"
+    log.write_text((CASES / "bench_result.log").read_text())
+    fields = campaign.finished(log, plusargs)
+    assert fields["wrong_beats"] == 223 and fields["seconds"] is None
+    assert campaign.finished(log, plusargs[:-1] + ["+cycle_limit=30000"]) is None
+    log.write_text((CASES / "bench_result_unread.log").read_text())
+    assert campaign.finished(log, plusargs) is None
+    assert campaign.finished(tmp_path / "fault_2.log", plusargs) is None
 
 
 def test_simulator_crash_stops(tmp_path):
@@ -144,9 +158,27 @@ def test_schedule_with_a_repeated_pattern_is_seen():
     assert campaign.schedule(CASES / "bench_compares_repeat.txt", 2) == (2, 1)
 
 
-def test_held_low_patch_applies_to_the_bench(tmp_path):
-    patched = campaign.patch_bench(CASES / "bench_fault_held_low.patch", tmp_path / "safety_tb.sv")
+@pytest.mark.parametrize("patch", ["bench_fault_held_low.patch", "bench_forced_two_bits.patch",
+                                   "bench_walk_wrong_bit.patch"])
+def test_failing_bench_patches_apply(tmp_path, patch):
+    patched = campaign.patch_bench(CASES / patch, tmp_path / "safety_tb.sv")
     assert patched.read_text() != campaign.BENCH.read_text()
+
+
+def test_golden_run_with_a_failed_walk_stops(tmp_path):
+    level = tmp_path / "top"
+    (level / "model_0" / "obj_dir").mkdir(parents=True)
+    (level / "models.json").write_text('{"models": [{"model": "model_0", "ids": [1]}]}')
+    line = (CASES / "bench_result.log").read_text().splitlines()[1]
+    line = line.replace("mode=fault", "mode=golden").replace("fault_rose=1", "fault_rose=0")
+    line = line.replace("mismatches=2", "mismatches=0").replace("walk=pass walk_misses=0x00000000",
+                                                                  "walk=fail walk_misses=0xffff0000")
+    line = line.replace("bit_test=none", "bit_test=pass").replace("end_sample=504", "end_sample=600")
+    binary = level / "model_0" / "obj_dir" / "safety_sim"
+    binary.write_text(f"#!/bin/sh\necho '{line}'\necho 'SAFETY END'\n")
+    binary.chmod(0o755)
+    with pytest.raises(campaign.CampaignError, match="injection walk gave fail, bits missed 0xffff0000"):
+        campaign.golden("top", tmp_path, 10)
 
 
 def test_sample_table_header_is_checked(tmp_path):
@@ -177,6 +209,17 @@ def test_tile_model_has_no_drain_force():
 def test_compare_cell_is_found_through_repeaters():
     site = campaign.compare_site(CASES / "bench_compare_top.v", CASES / "bench_compare_sites.csv", 5)
     assert (site["cell"], site["master"], site["unit"]) == ("_205_", "XNOR2xp5_ASAP7_75t_R", "crossing")
+
+
+def test_compare_cell_is_found_behind_the_injection():
+    for bit, cell in [(8, "_210_"), (9, "_212_")]:
+        site = campaign.compare_site(CASES / "bench_compare_top.v", CASES / "bench_compare_sites.csv", bit)
+        assert site["cell"] == cell
+
+
+def test_probe_reads_the_armed_bit():
+    assert ("probe_inject_select", "u_checker.inject_select", 5) in campaign.PROBES
+    assert "logic [4:0]       probe_inject_select;" in campaign.PROBE_DECLARATIONS
 
 
 def test_compare_cell_must_be_single():
@@ -240,3 +283,44 @@ def test_results_header_is_checked(tmp_path):
     table.write_text("level,id,unit,outcome\ntop,1,capture,no_effect\n")
     with pytest.raises(campaign.CampaignError, match="header"):
         campaign.read_results(table)
+
+
+# =============================================================================
+# Rerun on a changed netlist
+# =============================================================================
+
+def test_rerun_takes_the_changed_netlist_and_lists_gone_cells():
+    samples = {1: {"id": "1", "level": "top", "unit": "reference", "cell": "_201_", "master": "INVx2_ASAP7_75t_R",
+                   "pin": "Y", "net": "old_net", "stuck": "0"},
+               7: {"id": "7", "level": "top", "unit": "control", "cell": "_205_", "master": "XNOR2x2_ASAP7_75t_R",
+                   "pin": "Y", "net": "_104_", "stuck": "1"},
+               9: {"id": "9", "level": "top", "unit": "control", "cell": "_22374_", "master": "INVx1_ASAP7_75t_R",
+                   "pin": "Y", "net": "_9_", "stuck": "1"}}
+    rows, gone = campaign.carry_rows(samples, [1, 7, 9], CASES / "bench_compare_sites.csv")
+    assert gone == [9] and sorted(rows) == [1, 7]
+    assert (rows[1]["master"], rows[1]["net"], rows[1]["moved"]) == ("INVx1_ASAP7_75t_R", "u_checker.replayed[5]", "")
+    assert (rows[7]["master"], rows[7]["unit"], rows[7]["moved"]) == ("XNOR2xp5_ASAP7_75t_R", "control", "crossing")
+
+
+def test_rerun_stops_when_the_reference_fault_is_not_detected(tmp_path, monkeypatch):
+    rows = campaign_rows()
+    rows[1]["outcome"] = "latent_unrevealed"
+    samples = {number: {"id": str(number), "level": "top", "unit": "spare_compare", "cell": "_205_",
+                        "master": "XNOR2xp5_ASAP7_75t_R", "pin": "Y", "net": "_104_", "stuck": "1"}
+               for number in (1, 2, 3, 4)}
+    monkeypatch.setattr(campaign, "read_results", lambda path: rows)
+    monkeypatch.setattr(campaign, "read_samples", lambda path, level: samples)
+    monkeypatch.setattr(campaign, "run_tool", lambda *arguments: "")
+    monkeypatch.setattr(campaign, "build", lambda *arguments: [])
+    monkeypatch.setattr(campaign, "golden", lambda *arguments: {"seconds": 1.0})
+    for name in ("beats.hex", "compares.txt"):
+        for folder in (tmp_path / "campaign", tmp_path / "work"):
+            (folder / "top" / "reference").mkdir(parents=True, exist_ok=True)
+            (folder / "top" / "reference" / name).write_text("same\n")
+    monkeypatch.setattr(campaign, "run_faults",
+                        lambda level, work, samples, ids, *rest: ([dict(rows[0], outcome="hung")], [{}]))
+    args = type("Args", (), {"campaign": tmp_path / "campaign", "work": tmp_path / "work", "outcomes":
+                             ["latent_unrevealed"], "sites": CASES / "bench_compare_sites.csv", "netlist": tmp_path,
+                             "timeout": 10, "build_jobs": 1, "sites_per_model": 0, "fault_timeout": 10, "jobs": 1})
+    with pytest.raises(campaign.CampaignError, match="the reference fault gave hung on the changed netlist"):
+        campaign.rerun(args)

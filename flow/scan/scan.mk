@@ -9,7 +9,7 @@ SCAN_JOBS         ?= 4
 # chain file lies beside it.
 SCAN_TILE_NETLIST ?= build/mxu_tile/results/asap7/mxu_tile/base/6_final.v
 SCAN_TILE_CHAINS  ?= $(dir $(SCAN_TILE_NETLIST))scan_chains.txt
-SCAN_TOP_NETLIST  ?= build/ganymede_mxu/results/asap7/ganymede_mxu/base/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_FINAL).v
 SCAN_TOP_CHAINS   ?= $(dir $(SCAN_TOP_NETLIST))scan_chains.txt
 SCAN_SRAM_MODELS   = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
@@ -39,9 +39,11 @@ scan-shift-top:
 # Four-state reset
 # =============================================================================
 
-# The RTL by default. FOUR_STATE_NETLIST takes the top's synthesized netlist,
+# The product's RTL by default. FOUR_STATE_NETLIST takes the top's synthesized netlist,
 # whose black-box tiles are then simulated from RTL.
 FOUR_STATE_NETLIST ?=
+FOUR_STATE_DESIGN  ?= $(ECO_DESIGN)
 
-four-state:
-	$(PYTHON) scripts/four_state_sim.py --work $(SCAN_WORK)/four_state $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
+four-state: eco-source
+	$(PYTHON) scripts/four_state_sim.py --work $(SCAN_WORK)/four_state --design $(FOUR_STATE_DESIGN) \
+	    $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))

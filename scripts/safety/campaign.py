@@ -60,7 +60,8 @@ PROBES = [("probe_sample_number", "u_checker.sample_number", 32),
           ("probe_mismatches_gray", "mismatches_gray", 4),
           ("probe_replay_buffer", "u_checker.replay_buffer", 1),
           ("probe_replayed", "u_checker.spare_lane.drain", 32),
-          ("probe_inject_armed", "u_checker.inject_armed", 1)]
+          ("probe_inject_armed", "u_checker.inject_armed", 1),
+          ("probe_inject_select", "u_checker.inject_select", 5)]
 for _buffer in (0, 1):
     PROBES += [(f"probe_number[{_buffer}]", f"u_checker.g_buffer[{_buffer}].number_q", 32),
                (f"probe_lane[{_buffer}]", f"u_checker.g_buffer[{_buffer}].lane_q", 3),
@@ -174,6 +175,7 @@ PROBE_DECLARATIONS = """\
   logic [1:0][31:0] probe_word;
   logic [31:0]      probe_replayed;
   logic             probe_inject_armed;
+  logic [4:0]       probe_inject_select;
   logic             probe_excited;
 """
 
@@ -515,6 +517,19 @@ def simulate(binary, log, plusargs, timeout):
     return fields
 
 
+def finished(log, plusargs):
+    """Result of an earlier run with the same plusargs whose log is complete."""
+    if not log.is_file():
+        return None
+    text = log.read_text()
+    if text.split("\n", 1)[0] != " ".join(plusargs):
+        return None
+    fields = parse_result(text)
+    if fields is not None:
+        fields["seconds"] = None
+    return fields
+
+
 def golden(level, work, timeout):
     """Fault-free reference run, and in every model a fault-free run that
     reads it back."""
@@ -532,8 +547,8 @@ def golden(level, work, timeout):
     problems = []
     if result["fault_rose"] != 0:
         problems.append("fault rose")
-    if result["latent"] != "pass":
-        problems.append(f"the closing INJECT test gave {result['latent']}")
+    if result["walk"] != "pass":
+        problems.append(f"the injection walk gave {result['walk']}, bits missed {result['walk_misses']}")
     if result["bit_test"] != BIT_TEST[level] or result["bit_off_target"] != 0:
         problems.append(f"the compare-bit test gave {result['bit_test']}, MISMATCHES missed bits "
                         f"{result['count_misses']}, fault missed bits {result['fault_misses']}, "
@@ -564,7 +579,7 @@ def golden(level, work, timeout):
         for key in ("wrong_beats", "wrong_compares", "blind_compares", "unknown_samples", "fault_rose", "hung"):
             if check[key] != 0:
                 problems.append(f"{key} {check[key]}")
-        for key in ("checks", "skipped", "compares", "beats", "bit_test"):
+        for key in ("checks", "skipped", "compares", "beats", "walk", "bit_test"):
             if check[key] != result[key]:
                 problems.append(f"{key} {check[key]} against {result[key]}")
         if problems:
@@ -620,10 +635,10 @@ def classify(result, golden_result):
         return "safe_detected"
     if result["checks"] != golden_result["checks"] or result["skipped"] != golden_result["skipped"]:
         return "check_lost"
-    if result["latent"] == "fail":
+    if result["walk"] == "fail":
         return "latent_revealed"
-    if result["latent"] != "pass":
-        raise CampaignError(f"closing INJECT test gave {result['latent']}")
+    if result["walk"] != "pass":
+        raise CampaignError(f"closing injection walk gave {result['walk']}")
     if result["blind_compares"] > 0 or result["bit_test"] == "fail":
         return "latent_unrevealed"
     if result["bit_test"] != golden_result["bit_test"]:
@@ -647,9 +662,11 @@ def result_row(level, sample, result, outcome, golden_result):
     return row
 
 
-def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result, placements=None):
+def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result, placements=None, reuse=False):
     """Every listed fault in parallel; the first error stops the rest. The
-    application cycle and tile are drawn, or taken from placements."""
+    application cycle and tile are drawn, or taken from placements. With
+    reuse, a fault whose log already holds a result of the same run is not
+    simulated again."""
     _, binaries = read_models(level, work)
     reference_dir = work / level / "reference"
     logs = work / level / "logs"
@@ -664,7 +681,9 @@ def run_faults(level, work, samples, ids, jobs, seed, timeout, golden_result, pl
         try:
             if fault_id not in binaries:
                 raise CampaignError("no model holds this fault")
-            result = simulate(binaries[fault_id], logs / f"fault_{fault_id}.log", plusargs, timeout)
+            result = finished(logs / f"fault_{fault_id}.log", plusargs) if reuse else None
+            if result is None:
+                result = simulate(binaries[fault_id], logs / f"fault_{fault_id}.log", plusargs, timeout)
             if result["apply_sample"] < 0:
                 raise CampaignError(f"fault {fault_id}: the fault was never applied")
             outcome = classify(result, golden_result)
@@ -694,9 +713,13 @@ def write_results(path, rows):
 
 def summarize(level, rows, results):
     units = sorted({row["unit"] for row in rows})
-    seconds = sum(result["seconds"] for result in results) / max(len(results), 1)
+    timed = [result["seconds"] for result in results if result["seconds"] is not None]
+    seconds = sum(timed) / max(len(timed), 1)
     bit_tests = Counter(result["bit_test"] for result in results)
-    print(f"SAFETY LEVEL {level}: {len(rows)} faults, {seconds:.2f} s per fault, compare-bit test "
+    walks = Counter(result["walk"] for result in results)
+    taken = f" ({len(results) - len(timed)} taken from earlier logs)" if len(timed) < len(results) else ""
+    print(f"SAFETY LEVEL {level}: {len(rows)} faults{taken}, {seconds:.2f} s per fault, injection walk "
+          + ", ".join(f"{name} {count}" for name, count in sorted(walks.items())) + ", compare-bit test "
           + ", ".join(f"{name} {count}" for name, count in sorted(bit_tests.items())))
     print(f"  {'unit':16s} " + " ".join(f"{name[:14]:>14s}" for name in OUTCOMES) + "  dangerous")
     for unit in units:
@@ -730,7 +753,7 @@ def campaign(args):
               f"{golden_result['cycles']} clk cycles, {golden_result['visits']} successive pair visits all "
               f"under a new pattern, apply cycles {golden_result['warmup_cycle']} to "
               f"{golden_result['rotation_cycle']}, {golden_result['seconds']:.1f} s")
-        print(f"SAFETY GOLDEN {level}: {BIT_NOTE[level]}")
+        print(f"SAFETY GOLDEN {level}: injection walk passed on all 32 bits, {BIT_NOTE[level]}")
         levels[level] = (samples, golden_result)
     if not levels:
         raise CampaignError("no level given")
@@ -761,7 +784,8 @@ def campaign(args):
     written = []
     for level, (samples, golden_result) in levels.items():
         ids = sorted(samples)[:args.limit] if args.limit else sorted(samples)
-        rows, results = run_faults(level, work, samples, ids, args.jobs, args.seed, timeouts[level], golden_result)
+        rows, results = run_faults(level, work, samples, ids, args.jobs, args.seed, timeouts[level], golden_result,
+                                   reuse=args.resume)
         summarize(level, rows, results)
         write_results(work / level / "results.csv", rows)
         written.append(work / level / "results.csv")
@@ -791,6 +815,7 @@ REPRODUCED = ["tile", "apply_cycle", "wrong_beats", "first_wrong_sample", "detec
               "window_samples", "compares", "wrong_compares", "checks", "skipped", "excited"]
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 COMPARE_GATE = re.compile(r"^X(N)?OR2\w*_ASAP7_75t_(L|R|SL)$")
+INJECTION_GATE = re.compile(r"^eco_replayed_\d+_cell$")
 
 
 def read_results(path):
@@ -892,6 +917,113 @@ def recheck(args):
           f"latent_unrevealed, {len(changed) - unrevealed} now hung, every other row as in the campaign")
 
 
+# =============================================================================
+# Rerun on a changed netlist
+# =============================================================================
+
+def carry_rows(samples, ids, sites_path):
+    """Sample rows of the listed faults on a changed netlist: the same cell
+    and pin with that netlist's master and net, and the faults whose cell or
+    pin is gone."""
+    if not sites_path.is_file():
+        raise CampaignError(f"site table {sites_path} not found")
+    with sites_path.open(newline="") as handle:
+        sites = {(row["cell"], row["pin"]): row for row in csv.DictReader(handle)}
+    rows = {}
+    gone = []
+    for fault_id in ids:
+        sample = samples[fault_id]
+        site = sites.get((sample["cell"], sample["pin"]))
+        if site is None:
+            gone.append(fault_id)
+            continue
+        rows[fault_id] = dict(sample, master=site["master"], net=site["net"])
+        rows[fault_id]["moved"] = site["unit"] if site["unit"] != sample["unit"] and fault_id != 1 else ""
+    return rows, gone
+
+
+def rerun(args):
+    """A finished campaign's top faults of the given outcomes, simulated
+    again on a changed top netlist from their own application cycles, and
+    classified with the present bench."""
+    source = args.campaign.resolve()
+    work = args.work.resolve()
+    rows = read_results(source / "top" / "results.csv")
+    samples = read_samples(source / "top" / "sample.csv", "top")
+    by_id = {int(row["id"]): row for row in rows}
+    chosen = sorted(int(row["id"]) for row in rows if row["outcome"] in args.outcomes)
+    if not chosen:
+        raise CampaignError(f"no top fault of outcome {', '.join(args.outcomes)} in the campaign")
+    if by_id.get(1, {}).get("outcome") != "dangerous_detected":
+        raise CampaignError("the campaign's reference fault 1 is not dangerous_detected")
+    carried, gone = carry_rows(samples, [1] + chosen, args.sites)
+    if 1 not in carried:
+        raise CampaignError("the reference fault's cell is not in the changed netlist")
+    ids = [fault_id for fault_id in chosen if fault_id in carried]
+    print(f"SAFETY RERUN top: {len(chosen)} faults of outcome {', '.join(args.outcomes)}, {len(ids)} on cells "
+          f"of the changed netlist, {len(gone)} gone")
+    for fault_id in gone:
+        sample = samples[fault_id]
+        print(f"SAFETY GONE top fault {fault_id} ({sample['unit']}): {sample['cell']} {sample['master']} "
+              f"{sample['pin']} stuck-at-{sample['stuck']} is not in {args.netlist}")
+    for fault_id in ids:
+        if carried[fault_id]["moved"]:
+            print(f"SAFETY MOVED top fault {fault_id}: {samples[fault_id]['cell']} is of unit "
+                  f"{carried[fault_id]['moved']} in the changed netlist, kept under {samples[fault_id]['unit']}")
+    if not ids:
+        raise CampaignError("no listed fault is left on the changed netlist")
+
+    # Model of the rerun sites alone, with the campaign's ids
+    level_dir = work / "top"
+    level_dir.mkdir(parents=True, exist_ok=True)
+    subset = level_dir / "sample.csv"
+    with subset.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=SAMPLE_COLUMNS, extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(carried[fault_id] for fault_id in [1] + ids)
+    instrumented = level_dir / "instrumented.v"
+    run_tool([sys.executable, str(SITES), "instrument", "--level", "top", "--netlist", str(args.netlist.resolve()),
+              "--sample", str(subset), "--out", str(instrumented)], ROOT, level_dir / "instrument.log",
+             args.timeout, "fault_sites.py instrument")
+    build("top", instrumented, subset, work, args.build_jobs, None, args.timeout, args.sites_per_model)
+
+    golden_result = golden("top", work, args.timeout)
+    for name in ("beats.hex", "compares.txt"):
+        if (level_dir / "reference" / name).read_text() != (source / "top" / "reference" / name).read_text():
+            raise CampaignError(f"the golden run differs from the campaign's in {name}")
+    print(f"SAFETY GOLDEN top: the same beats and compares as the campaign's, injection walk passed on all 32 "
+          f"bits, {BIT_NOTE['top']}")
+
+    placements = {fault_id: (int(by_id[fault_id]["apply_cycle"]), int(by_id[fault_id]["tile"]))
+                  for fault_id in [1] + ids}
+    timeout = args.fault_timeout or max(60, int(10 * golden_result["seconds"]))
+    first, _ = run_faults("top", work, samples, [1], 1, 0, timeout, golden_result, placements)
+    if first[0]["outcome"] != "dangerous_detected":
+        raise CampaignError(f"the reference fault gave {first[0]['outcome']} on the changed netlist")
+    print(f"SAFETY REFERENCE top: fault 1 detected {first[0]['samples_to_detection']} samples after its first "
+          "wrong beat")
+    again, results = run_faults("top", work, samples, ids, args.jobs, 0, timeout, golden_result, placements)
+    write_results(level_dir / "results.csv", first + again)
+
+    # Outcomes before and after, by unit
+    names = sorted({row["outcome"] for row in again}, key=OUTCOMES.index)
+    print(f"  {'unit':16s} {'earlier':>16s} {'faults':>6s} " + " ".join(f"{name[:17]:>17s}" for name in names))
+    for unit, outcome in sorted({(row["unit"], by_id[int(row["id"])]["outcome"]) for row in again}):
+        chosen_rows = [row for row in again if row["unit"] == unit and by_id[int(row["id"])]["outcome"] == outcome]
+        counts = [sum(1 for row in chosen_rows if row["outcome"] == name) for name in names]
+        print(f"  {unit:16s} {outcome[:16]:>16s} {len(chosen_rows):6d} " +
+              " ".join(f"{count:17d}" for count in counts))
+    for row, result in zip(again, results):
+        sample = samples[int(row["id"])]
+        print(f"SAFETY FAULT top {row['id']} ({sample['unit']}): {sample['cell']} {carried[int(row['id'])]['master']} "
+              f"{sample['pin']} stuck-at-{sample['stuck']}, {by_id[int(row['id'])]['outcome']} to {row['outcome']}, "
+              f"walk missed {result['walk_misses']}, bits missed by MISMATCHES {result['count_misses']} and by "
+              f"fault {result['fault_misses']}")
+    outcomes = Counter(row["outcome"] for row in again)
+    print(f"SAFETY RESULTS top: {level_dir / 'results.csv'}, {len(ids)} rerun, {len(gone)} gone: " +
+          ", ".join(f"{name} {outcomes[name]}" for name in OUTCOMES if outcomes[name]))
+
+
 def merge_recheck(rows, reruns):
     """The campaign's rows with the outcome of each rerun that failed the
     compare-bit test (latent_unrevealed) or hung the bus in it. A rerun must
@@ -913,7 +1045,10 @@ def merge_recheck(rows, reruns):
 
 def compare_site(netlist_path, sites_path, bit):
     """Site row of the XOR or XNOR that compares one bit of the replayed
-    result, found from the net u_checker.replayed[bit] through repeaters."""
+    result, found from the net u_checker.replayed_final[bit] through
+    repeaters, or where synthesis left no such net, from
+    u_checker.replayed[bit] through repeaters and the injection XOR that a
+    functional ECO put on its loads."""
     if not netlist_path.is_file():
         raise CampaignError(f"netlist {netlist_path} not found")
     text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", netlist_path.read_text(), flags=re.S)
@@ -925,7 +1060,9 @@ def compare_site(netlist_path, sites_path, bit):
         for pin, net in pins.items():
             if pin != "Y":
                 loads.setdefault(net, []).append((master, plain(name), pins.get("Y")))
-    start = f"u_checker.replayed[{bit}]"
+    start = f"u_checker.replayed_final[{bit}]"
+    if start not in loads:
+        start = f"u_checker.replayed[{bit}]"
     if start not in loads:
         raise CampaignError(f"{netlist_path}: no cell reads {start}")
     found = []
@@ -935,9 +1072,9 @@ def compare_site(netlist_path, sites_path, bit):
         net = frontier.pop()
         seen.add(net)
         for master, name, output in loads.get(net, []):
-            if COMPARE_GATE.match(master):
+            if COMPARE_GATE.match(master) and not INJECTION_GATE.match(name):
                 found.append(name)
-            elif REPEATER.match(master) and output and output not in seen:
+            elif (REPEATER.match(master) or INJECTION_GATE.match(name)) and output and output not in seen:
                 frontier.append(output)
     if len(found) != 1:
         raise CampaignError(f"{netlist_path}: {len(found)} XOR or XNOR cells read {start}, expected one")
@@ -1012,6 +1149,8 @@ def main(argv=None):
     whole.add_argument("--fault-timeout", type=int, default=0, help="seconds per fault, 0 for ten golden runs")
     whole.add_argument("--bench-patch", type=Path, help="deliberate change to a copy of the bench")
     whole.add_argument("--no-build", action="store_true", help="reuse the models already in --work")
+    whole.add_argument("--resume", action="store_true",
+                       help="take each fault whose log in --work holds a result of the same run")
     whole.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL,
                        help="largest number of sites selected in one model, 0 for one model")
     again = sub.add_parser("recheck", parents=[common],
@@ -1023,6 +1162,17 @@ def main(argv=None):
     again.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
     again.add_argument("--fault-timeout", type=int, default=0, help="seconds per fault, 0 for ten golden runs")
     again.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL)
+
+    changed = sub.add_parser("rerun", parents=[common],
+                             help="a finished campaign's top faults of some outcomes on a changed top netlist")
+    changed.add_argument("--campaign", type=Path, required=True, help="work folder of the finished campaign")
+    changed.add_argument("--netlist", type=Path, required=True, help="changed top netlist")
+    changed.add_argument("--sites", type=Path, required=True, help="site table of the changed netlist")
+    changed.add_argument("--outcomes", nargs="+", default=["latent_unrevealed"], choices=OUTCOMES)
+    changed.add_argument("-j", "--jobs", type=int, default=8)
+    changed.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
+    changed.add_argument("--fault-timeout", type=int, default=0, help="seconds per fault, 0 for ten golden runs")
+    changed.add_argument("--sites-per-model", type=int, default=SITES_PER_MODEL)
 
     site = sub.add_parser("compare-site", help="sample of the reference fault and one compare bit's cell")
     site.add_argument("--netlist", type=Path, required=True, help="top netlist")
@@ -1042,6 +1192,8 @@ def main(argv=None):
             print(f"SAFETY GOLDEN {args.level}: " + " ".join(f"{key}={value}" for key, value in result.items()))
         elif args.command == "recheck":
             recheck(args)
+        elif args.command == "rerun":
+            rerun(args)
         elif args.command == "compare-site":
             write_compare_sample(args)
         elif args.command == "run":

@@ -45,6 +45,12 @@ class SiteError(Exception):
 # pin rule of None marks a clock pin. Both reference faults are excited in
 # normal work: the accumulator's low bit toggles on most beats, and the pair
 # rank's data bit is 0 while no tile drains, so its QN is mostly 1.
+#
+# Logic cells that a functional ECO adds carry names but no hierarchy, so
+# they go by clock domain: the domain of the registers and ports that they
+# drive, or where they drive both, of those that drive them. One that reaches
+# only scan pins from scan_en takes the rules of the other cells. The
+# compare's own cells stay with the crossings by the driven-register rule.
 LEVELS = {
     "tile": {
         "module": "mxu_tile",
@@ -94,6 +100,10 @@ LEVELS = {
             "fakeram7_256x32": [(r"^clk$", None), (r".", "sram_wrapper")],
         },
         "reference": (r"^u_result_merge\.g_pair\[0\]\.data_q\[0\]\$", "QN", 0),
+        "eco": (r"^eco_\w+_cell$", {"hclk": "control", "clk": "spare_compare"}),
+        "clocks": ["clk", "hclk"],
+        "port_clocks": [(r"^(hrdata|hreadyout|hresp|fault)$", "hclk"), (r"^res_(data|valid)$", "clk"),
+                        (r"^h\w+$", "hclk"), (r"^(feat|wgt)_\w+$|^rst_n$", "clk")],
     },
 }
 
@@ -620,6 +630,8 @@ class Design:
         self.method = {}
         self.clock_tree = set()
         self.endpoint_memo = {}
+        self.clock_memo = {}
+        self.source_memo = {}
 
     def pin_width(self, master, pin):
         cell = self.cells.get(master)
@@ -765,6 +777,12 @@ class Design:
             if self.sequential_unit(number, frozenset()) is None:
                 raise SiteError(f"{instance.name} reaches no register, port or macro")
             return self.unit[number]
+        domain = self.eco_domain(number) if "eco" in self.rules and re.search(self.rules["eco"][0], instance.name) \
+            else None
+        if domain is not None:
+            self.unit[number] = self.rules["eco"][1][domain]
+            self.method[number] = "clock domain"
+            return self.unit[number]
         nets = [bit for _, _, bit in self.outputs[number] if bit is not None]
         unit, structural = self.driven_unit(nets, frozenset())
         hierarchy, _ = self.hierarchy_unit(number)
@@ -782,6 +800,105 @@ class Design:
             self.clock_tree.add(number)
         self.unit[number], self.method[number] = unit, method
         return unit
+
+    # =========================================================================
+    # Clock domains of ECO cells
+    # =========================================================================
+
+    def eco_domain(self, number):
+        nets = [bit for _, _, bit in self.outputs[number] if bit is not None]
+        domains = set()
+        for net in nets:
+            for endpoint in self.endpoints(net):
+                domains |= self.endpoint_domains(endpoint)
+        if len(domains) != 1:
+            domains = set()
+            for bit in self.input_bits(number):
+                domains |= self.source_domains(bit)
+        if len(domains) > 1:
+            raise SiteError(f"ECO cell {self.instances[number].name} has no single clock domain "
+                            f"({', '.join(sorted(domains))})")
+        return domains.pop() if domains else None
+
+    def input_bits(self, number):
+        instance = self.instances[number]
+        directions = self.cells[instance.master].pins if instance.master in self.cells else {}
+        return [bit for pin, bits in sorted(instance.pins.items()) if directions.get(pin) == "input"
+                for bit in bits if not is_constant(bit)]
+
+    def port_domain(self, name):
+        base = re.sub(r"\[\d+\]$", "", name)
+        return first_match(self.rules["port_clocks"], base)
+
+    def register_domains(self, number):
+        """Clock ports that reach the clock pins of one register, macro or block."""
+        instance = self.instances[number]
+        master = instance.master
+        if master in self.rules["blocks"]:
+            pins = [pin for pin in instance.pins if first_match(self.rules["blocks"][master], pin) is None]
+        else:
+            pins = sorted(self.cells[master].clock_pins)
+        domains = set()
+        for pin in pins:
+            for bit in instance.pins.get(pin) or []:
+                if not is_constant(bit):
+                    domains |= self.clock_domains(bit)
+        return domains
+
+    def clock_domains(self, net):
+        if net in self.clock_memo:
+            return self.clock_memo[net]
+        self.clock_memo[net] = frozenset()
+        if net in self.rules["clocks"]:
+            found = frozenset([net])
+        else:
+            driver = self.drivers.get(net)
+            found = set()
+            if driver is not None and self.instances[driver].master not in HARD_BLOCKS:
+                cell = self.cells.get(self.instances[driver].master)
+                if cell is not None and cell.clock_pins:
+                    bits = [bit for pin in sorted(cell.clock_pins)
+                            for bit in self.instances[driver].pins.get(pin) or [] if not is_constant(bit)]
+                else:
+                    bits = self.input_bits(driver)
+                for bit in bits:
+                    found |= self.clock_domains(bit)
+            found = frozenset(found)
+        self.clock_memo[net] = found
+        return found
+
+    def endpoint_domains(self, endpoint):
+        if endpoint[0] == "port":
+            domain = self.port_domain(endpoint[1])
+            return {domain} if domain else set()
+        number, pin, _ = endpoint
+        master = self.instances[number].master
+        cell = self.cells.get(master)
+        if cell is not None and (pin in cell.clock_pins or pin in cell.scan_pins):
+            return set()
+        if master in self.rules["blocks"] and first_match(self.rules["blocks"][master], pin) in (None, "scan"):
+            return set()
+        return set(self.register_domains(number))
+
+    def source_domains(self, net):
+        """Clock domains of the registers and input ports behind a net."""
+        if net in self.source_memo:
+            return self.source_memo[net]
+        self.source_memo[net] = frozenset()
+        found = set()
+        if net in self.input_unit:
+            domain = self.port_domain(net)
+            found = {domain} if domain else set()
+        else:
+            driver = self.drivers.get(net)
+            if driver is not None:
+                if self.kind(driver) in SEQUENTIAL:
+                    found = set(self.register_domains(driver))
+                else:
+                    for bit in self.input_bits(driver):
+                        found |= self.source_domains(bit)
+        self.source_memo[net] = frozenset(found)
+        return self.source_memo[net]
 
     def source_unit(self, number):
         """Unit of the net that a repeater drives: that of the cell or port behind its chain."""
@@ -902,7 +1019,9 @@ def population(rows):
 # Sample
 # =============================================================================
 
-def draw_sample(level, rows, plan):
+def draw_sample(level, rows, plan, earlier=None):
+    """Stratified sample of a plan. With an earlier sample and the cells of
+    its netlist, that sample's faults are carried over with their ids."""
     if level not in plan.get("levels", {}):
         raise SiteError(f"plan has no level {level}")
     if "seed" not in plan:
@@ -932,17 +1051,81 @@ def draw_sample(level, rows, plan):
             count = len(sites)
         if not isinstance(count, int) or count < 0:
             raise SiteError(f"plan count for {level} {unit} is not a whole number or \"all\"")
-        if count > len(sites):
-            raise SiteError(f"plan asks {count} faults of {level} {unit}, which has {len(sites)} sites")
-        chosen = random.Random(f"{plan['seed']}/{level}/{unit}").sample(range(len(sites)), count)
         lookup = {(row["cell"], row["pin"]): row for row in by_unit[unit]}
-        for index in sorted(chosen):
-            cell, pin, value = sites[index]
-            sample.append(dict(lookup[(cell, pin)], stuck=value))
-    for number, row in enumerate(sample, 1):
-        row["id"] = number
+        if earlier is None:
+            if count > len(sites):
+                raise SiteError(f"plan asks {count} faults of {level} {unit}, which has {len(sites)} sites")
+            chosen = random.Random(f"{plan['seed']}/{level}/{unit}").sample(range(len(sites)), count)
+            picked = [(sites[index], None) for index in sorted(chosen)]
+        else:
+            picked = carry_unit(level, unit, sites, counts[unit], plan["seed"], earlier)
+        for (cell, pin, value), identifier in picked:
+            sample.append(dict(lookup[(cell, pin)], stuck=value, id=identifier))
+
+    if earlier is None:
+        for number, row in enumerate(sample, 1):
+            row["id"] = number
+    else:
+        first = earlier["sample"][0]
+        same = (first["unit"] == "reference" and first["cell"] == sample[0]["cell"] and
+                first["pin"] == sample[0]["pin"] and int(first["stuck"]) == sample[0]["stuck"])
+        sample[0]["id"] = int(first["id"]) if same else None
+        following = max(int(row["id"]) for row in earlier["sample"]) + 1
+        for row in sample:
+            if row["id"] is None:
+                row["id"] = following
+                following += 1
+        sample.sort(key=lambda row: row["id"])
+        if sample[0]["id"] != 1 or sample[0]["unit"] != "reference":
+            raise SiteError("the earlier sample's fault 1 is not this netlist's reference fault")
+    for row in sample:
         row["level"] = level
     return sample
+
+
+def carry_unit(level, unit, sites, count, seed, earlier):
+    """Sites of one unit with the earlier fault id of each carried one.
+    Earlier faults whose site is still in the unit keep their ids, lost ones
+    are replaced from the released sites not sampled before, and sites of
+    new cells are drawn at the unit's own rate, so that the unit's sample
+    stays uniform over its sites. A unit taken whole takes them all."""
+    carried = {(row["cell"], row["pin"], int(row["stuck"])): int(row["id"])
+               for row in earlier["sample"] if row["unit"] == unit}
+    released = [site for site in sites if site[0] in earlier["cells"]]
+    new = [site for site in sites if site[0] not in earlier["cells"]]
+    kept = [site for site in released if site in carried]
+    summary = earlier["summary"].setdefault(unit, {})
+    summary.update(earlier=len(carried), kept=len(kept), lost=len(carried) - len(kept), new_sites=len(new))
+    if count == "all":
+        summary.update(replaced=0, new=len(new))
+        return [(site, carried.get(site)) for site in sites]
+
+    if count > len(released):
+        raise SiteError(f"plan asks {count} faults of {level} {unit}, which has {len(released)} released sites")
+    if len(kept) > count:
+        raise SiteError(f"{len(kept)} earlier faults of {level} {unit} are carried, more than the plan's {count}")
+    pool = [site for site in released if site not in carried]
+    refill = random.Random(f"{seed}/{level}/{unit}/replace").sample(range(len(pool)), count - len(kept))
+    rate = round(count * len(new) / len(released)) if released else len(new)
+    added = random.Random(f"{seed}/{level}/{unit}/new").sample(range(len(new)), rate)
+    summary.update(replaced=len(refill), new=len(added))
+    picked = [(site, carried[site]) for site in kept]
+    picked += [(pool[index], None) for index in sorted(refill)]
+    picked += [(new[index], None) for index in sorted(added)]
+    return picked
+
+
+def read_earlier(sample_path, sites_path, level):
+    """Earlier sample of a level and the cells of the netlist that it was drawn from."""
+    sample = [row for row in read_csv(sample_path, SAMPLE_FIELDS) if row["level"] == level]
+    if not sample:
+        raise SiteError(f"{sample_path} holds no {level} faults")
+    sample.sort(key=lambda row: int(row["id"]))
+    cells = {row["cell"] for row in read_csv(sites_path, SITE_FIELDS) if row["level"] == level}
+    missing = sorted({row["cell"] for row in sample} - cells)
+    if missing:
+        raise SiteError(f"{sample_path}: cell {missing[0]} is not in {sites_path}")
+    return {"sample": sample, "cells": cells, "summary": {}}
 
 
 # =============================================================================
@@ -1097,11 +1280,23 @@ def command_sites(args):
 def command_sample(args):
     rows = read_csv(args.sites, SITE_FIELDS)
     plan = json.loads(Path(args.plan).read_text())
-    sample = draw_sample(args.level, [row for row in rows if row["level"] == args.level], plan)
+    if bool(args.carry) != bool(args.carry_sites):
+        raise SiteError("--carry and --carry-sites go together")
+    earlier = read_earlier(args.carry, args.carry_sites, args.level) if args.carry else None
+    sample = draw_sample(args.level, [row for row in rows if row["level"] == args.level], plan, earlier)
     write_csv(args.out, SAMPLE_FIELDS, sample)
     counts = Counter(row["unit"] for row in sample)
-    for unit, count in sorted(counts.items()):
-        print(f"{unit:16s} {count:6d}")
+    if earlier is None:
+        for unit, count in sorted(counts.items()):
+            print(f"{unit:16s} {count:6d}")
+    else:
+        names = ["earlier", "kept", "lost", "replaced", "new_sites", "new"]
+        print(f"{'unit':16s} {'faults':>6s} " + " ".join(f"{name:>9s}" for name in names))
+        for unit, count in sorted(counts.items()):
+            summary = earlier["summary"].get(unit, {})
+            print(f"{unit:16s} {count:6d} " + " ".join(f"{summary.get(name, ''):>9}" for name in names))
+        carried = sum(summary["kept"] for summary in earlier["summary"].values()) + 1
+        print(f"carried from {args.carry}: {carried} of {len(earlier['sample'])} faults with their ids")
     print(f"SAMPLE {args.level}: {len(sample)} faults, seed {plan['seed']}")
 
 
@@ -1143,6 +1338,8 @@ def main(argv=None):
     sample.add_argument("--sites", type=Path, required=True)
     sample.add_argument("--plan", type=Path, required=True)
     sample.add_argument("--out", type=Path, required=True)
+    sample.add_argument("--carry", type=Path, help="earlier sample whose faults keep their ids")
+    sample.add_argument("--carry-sites", type=Path, help="site table from which the earlier sample was drawn")
 
     instrumented = commands.add_parser("instrument", help="write the netlist with the sample's selects")
     design_options(instrumented)

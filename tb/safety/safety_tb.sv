@@ -18,7 +18,6 @@ module safety_tb;
   localparam int LAYER_LOOPS    = 32;
   localparam int WARMUP_SAMPLES = 16;
   localparam int LOOPS          = WARMUP_SAMPLES + (LAYERS + 1) * PAIRS + 8;
-  localparam int TAIL_LOOPS     = 4;
   localparam int DRAIN_CYCLES   = 64;
   localparam int MAX_BEATS      = LOOPS * 2 * LANES;
   localparam logic [63:0] DATA_SEED = 64'h5DEE_CE66_D1CE_4E5B;
@@ -39,6 +38,8 @@ module safety_tb;
   localparam int POLL_LIMIT    = 64;
   localparam int EVENT_SETTLE  = 40;
   localparam int BIT_POLLS     = 16;
+  localparam int STEP_LOOPS    = 8;
+  localparam int STEP_SETTLE   = 16;
   localparam real HCLK_PERIOD  = 2.5;
   localparam real HCLK_PHASE   = 0.3719;
   localparam real CLK_PERIOD   = 0.9434;
@@ -47,20 +48,24 @@ module safety_tb;
   // Register map
   // ===========================================================================
 
-  localparam logic [11:0] REG_PATTERN    = 12'h000;
-  localparam logic [11:0] REG_LOOP_LEN   = 12'h004;
-  localparam logic [11:0] REG_INTERVAL   = 12'h008;
-  localparam logic [11:0] REG_APPLY      = 12'h00C;
-  localparam logic [11:0] REG_CLEAR      = 12'h010;
-  localparam logic [11:0] REG_INJECT     = 12'h014;
-  localparam logic [11:0] REG_STATUS     = 12'h018;
-  localparam logic [11:0] REG_CHECKS     = 12'h020;
-  localparam logic [11:0] REG_MISMATCHES = 12'h024;
-  localparam logic [11:0] REG_SKIPPED    = 12'h028;
+  localparam logic [11:0] REG_PATTERN     = 12'h000;
+  localparam logic [11:0] REG_LOOP_LEN    = 12'h004;
+  localparam logic [11:0] REG_INTERVAL    = 12'h008;
+  localparam logic [11:0] REG_APPLY       = 12'h00C;
+  localparam logic [11:0] REG_CLEAR       = 12'h010;
+  localparam logic [11:0] REG_INJECT      = 12'h014;
+  localparam logic [11:0] REG_STATUS      = 12'h018;
+  localparam logic [11:0] REG_INJECT_BIT  = 12'h01C;
+  localparam logic [11:0] REG_CHECKS      = 12'h020;
+  localparam logic [11:0] REG_MISMATCHES  = 12'h024;
+  localparam logic [11:0] REG_SKIPPED     = 12'h028;
+  localparam logic [11:0] REG_FF_DRAINED  = 12'h038;
+  localparam logic [11:0] REG_FF_REPLAYED = 12'h03C;
 
-  localparam logic [31:0] APPLY_PENDING  = 32'h04;
-  localparam logic [31:0] INJECT_PENDING = 32'h08;
-  localparam logic [31:0] STATUS_FAULT   = 32'h10;
+  localparam logic [31:0] APPLY_PENDING   = 32'h04;
+  localparam logic [31:0] INJECT_PENDING  = 32'h08;
+  localparam logic [31:0] STATUS_FAULT    = 32'h10;
+  localparam logic [31:0] RECORD_VALID    = 32'h20;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -207,7 +212,10 @@ module safety_tb;
   int          checks          = -1;
   int          mismatches      = -1;
   int          skipped         = -1;
-  string       latent          = "none";
+
+  // injection walk
+  string       walk            = "none";
+  logic [31:0] walk_misses     = '0;
 
   // compare-bit test
   int          applied_layer   = 0;
@@ -418,6 +426,7 @@ module safety_tb;
   logic [1:0][31:0] last_word;
   logic [31:0]      last_replayed;
   logic             last_armed;
+  logic [4:0]       last_select;
 
   always @(posedge clk) begin
     core_cycle++;
@@ -441,7 +450,12 @@ module safety_tb;
     last_word            = probe_word;
     last_replayed        = probe_replayed;
     last_armed           = probe_inject_armed;
+    last_select          = probe_inject_select;
   end
+
+  function automatic logic [31:0] injected(input logic armed, input logic [4:0] select);
+    return 32'(armed) << select;
+  endfunction
 
   function automatic void check_beat();
     bit wrong;
@@ -473,7 +487,7 @@ module safety_tb;
 
     sample   = int'(last_number[last_buffer]);
     drained  = last_word[last_buffer];
-    replayed = last_replayed ^ 32'(last_armed);
+    replayed = last_replayed ^ injected(last_armed, last_select);
 
     if (mode == "golden") begin
       $fdisplay(compare_file, "%0d %0d %02h %08h %08h", sample, last_lane[last_buffer],
@@ -510,7 +524,7 @@ module safety_tb;
   function automatic void check_forced_compare();
     logic [31:0] difference;
     if (probe_checks_gray == last_checks_gray && probe_mismatches_gray == last_mismatches_gray) return;
-    difference = last_word[last_buffer] ^ last_replayed ^ 32'(last_armed);
+    difference = last_word[last_buffer] ^ last_replayed ^ injected(last_armed, last_select);
     if (int'(last_number[last_buffer]) != forced_sample || difference != 32'd1 << forced_bit) bit_off_target++;
   endfunction
 
@@ -579,28 +593,43 @@ module safety_tb;
     if (!hung) skipped = int'(value);
   endtask
 
-  // CLEAR and INJECT, then the next compare must add one mismatch and raise
-  // fault, as software sees them over the bus.
-  task automatic latent_test();
+  // Software self-test of every compare bit. Each step arms an inversion of
+  // bit k, streams loops until MISMATCHES moves, and then needs fault, a
+  // count of exactly one more and a record whose results differ in bit k
+  // alone. Loops stream one at a time, so a step ends soon after its compare.
+  task automatic injection_walk();
     logic [31:0] initial_count;
     logic [31:0] final_count;
     logic [31:0] status;
+    logic [31:0] drained;
+    logic [31:0] replayed;
 
-    bus_read(REG_MISMATCHES, initial_count);
-    bus_write(REG_CLEAR, 32'd1);
-    bus_write(REG_INJECT, 32'd1);
-    wait_status_clear(INJECT_PENDING, "inject_handshake");
-    if (hung) return;
+    for (int index = 0; index < 32 && !hung; index++) begin
+      bus_write(REG_CLEAR, 32'd1);
+      bus_read(REG_MISMATCHES, initial_count);
+      bus_write(REG_INJECT_BIT, 32'(index));
+      bus_write(REG_INJECT, 32'd1);
+      wait_status_clear(INJECT_PENDING, "inject_handshake");
+      if (hung) return;
 
-    @(negedge clk);
-    stream_loops(0, TAIL_LOOPS, 1'b0);
-    stream_idle(DRAIN_CYCLES);
-    repeat (EVENT_SETTLE) @(negedge hclk);
+      final_count = initial_count;
+      for (int loop = 0; loop < STEP_LOOPS && !hung && final_count == initial_count; loop++) begin
+        @(negedge clk);
+        stream_loops(0, 1, 1'b0);
+        bus_read(REG_MISMATCHES, final_count);
+      end
+      repeat (STEP_SETTLE) @(negedge hclk);
 
-    bus_read(REG_MISMATCHES, final_count);
-    bus_read(REG_STATUS, status);
-    if (hung) return;
-    latent = (final_count == initial_count + 1 && (status & STATUS_FAULT) != 0) ? "pass" : "fail";
+      bus_read(REG_MISMATCHES, final_count);
+      bus_read(REG_STATUS, status);
+      bus_read(REG_FF_DRAINED, drained);
+      bus_read(REG_FF_REPLAYED, replayed);
+      if (hung) return;
+      if (final_count != initial_count + 1 || (status & STATUS_FAULT) == 0 || (status & RECORD_VALID) == 0 ||
+          (drained ^ replayed) != 32'd1 << index)
+        walk_misses[index] = 1'b1;
+    end
+    walk = walk_misses == 0 ? "pass" : "fail";
   endtask
 
   // ===========================================================================
@@ -716,11 +745,11 @@ module safety_tb;
     repeat (EVENT_SETTLE) @(negedge hclk);
     read_counters();
 
-    // Closing INJECT and compare-bit tests. In the tile model the checker is
-    // RTL and free of faults, so its compare bits are not tested there.
-    latent_test();
+    // Closing walk and compare-bit test. In the tile model the checker is
+    // RTL and free of faults, so its compare bits are not forced there.
+    injection_walk();
     if (!CHECKER_NETLIST) bit_test = "skipped";
-    else if (!fault_rose && latent == "pass") compare_bit_test();
+    else if (!fault_rose && walk == "pass") compare_bit_test();
     report();
     $finish;
   end
@@ -768,8 +797,9 @@ module safety_tb;
                             fault_rose, rise_sample, mismatch_sample, detect_sample)};
     line = {line, $sformatf(" compares=%0d wrong_compares=%0d wrong_matched=%0d blind_compares=%0d",
                             compares, wrong_compares, wrong_matched, blind_compares)};
-    line = {line, $sformatf(" unknown_samples=%0d checks=%0d mismatches=%0d skipped=%0d latent=%s excited=%0d",
-                            unknown_samples, checks, mismatches, skipped, latent, excited)};
+    line = {line, $sformatf(" unknown_samples=%0d checks=%0d mismatches=%0d skipped=%0d excited=%0d",
+                            unknown_samples, checks, mismatches, skipped, excited)};
+    line = {line, $sformatf(" walk=%s walk_misses=0x%08h", walk, walk_misses)};
     line = {line, $sformatf(" bit_test=%s count_misses=0x%08h fault_misses=0x%08h", bit_test, count_misses,
                             fault_misses)};
     line = {line, $sformatf(" bit_off_target=%0d bit_excited=%0d", bit_off_target, bit_excited)};

@@ -1,11 +1,12 @@
 // =============================================================================
-// bench_compare_top.v  Top netlist fragment with compare cells of two bits
+// bench_compare_top.v  Top netlist fragment with compare cells of four bits
 // =============================================================================
 
-module ganymede_mxu (clk, drained, replayed, match);
+module ganymede_mxu (clk, drained, replayed, flip, match);
  input clk;
- input [7:0] drained;
- input [7:0] replayed;
+ input [9:0] drained;
+ input [9:0] replayed;
+ input flip;
  output match;
 
  wire \u_checker.replayed[5] ;
@@ -15,6 +16,12 @@ module ganymede_mxu (clk, drained, replayed, match);
  wire _105_;
  wire _107_;
  wire _109_;
+ wire \u_checker.replayed[8] ;
+ wire \u_checker.replayed_final[9] ;
+ wire eco_replayed_8;
+ wire _111_;
+ wire _113_;
+ wire _115_;
 
  // Bit 5 reaches its compare through a repeater, bit 6 has two compares
  INVx1_ASAP7_75t_R _201_ (.A(replayed[5]),
@@ -35,8 +42,29 @@ module ganymede_mxu (clk, drained, replayed, match);
  XOR2xp5_ASAP7_75t_R _207_ (.A(\u_checker.replayed[6] ),
     .B(drained[6]),
     .Y(_109_));
- AND3x1_ASAP7_75t_R _208_ (.A(_104_),
+
+ // Bit 8 passes the injection XOR of a functional ECO first, and bit 9 has
+ // the net of the replayed result after injection
+ INVx1_ASAP7_75t_R _209_ (.A(replayed[8]),
+    .Y(\u_checker.replayed[8] ));
+ XOR2x2_ASAP7_75t_R eco_replayed_8_cell (.A(\u_checker.replayed[8] ),
+    .B(flip),
+    .Y(eco_replayed_8));
+ XNOR2xp5_ASAP7_75t_R _210_ (.A(eco_replayed_8),
+    .B(drained[8]),
+    .Y(_111_));
+ XOR2xp5_ASAP7_75t_R _211_ (.A(replayed[9]),
+    .B(flip),
+    .Y(\u_checker.replayed_final[9] ));
+ XNOR2xp5_ASAP7_75t_R _212_ (.A(\u_checker.replayed_final[9] ),
+    .B(drained[9]),
+    .Y(_113_));
+ AND2x2_ASAP7_75t_R _213_ (.A(_111_),
+    .B(_113_),
+    .Y(_115_));
+ AND4x1_ASAP7_75t_R _208_ (.A(_104_),
     .B(_107_),
     .C(_109_),
+    .D(_115_),
     .Y(match));
 endmodule
