@@ -30,8 +30,11 @@ SAFETY_EARLIER_TILE ?=
 SAFETY_RERUN        ?= latent_unrevealed
 SAFETY_MODEL_SITES  ?= 2000
 
+# The models read the product's RTL and design, the changed copy of make
+# eco-source.
 SAFETY_SITES        = $(PYTHON) scripts/safety/fault_sites.py
-SAFETY_CAMPAIGN     = $(PYTHON) scripts/safety/campaign.py
+SAFETY_CAMPAIGN     = SAFETY_RTL=$(abspath $(ECO_SOURCE))/rtl $(PYTHON) scripts/safety/campaign.py
+SAFETY_DETECTION    = SAFETY_DESIGN=$(ECO_DESIGN) $(PYTHON) scripts/safety/detection_time.py
 
 .PHONY: safety-campaign safety-pilot safety-recheck safety-short safety-short-held-low safety-short-held-bit \
         safety-short-two-bits safety-short-wrong-bit safety-run safety-top safety-top-run safety-rerun
@@ -58,7 +61,7 @@ safety-run:
 	$(call safety_level,tile,$(SAFETY_RUN_TILE),$(SAFETY_RUN_PLAN),$(SAFETY_RUN_WORK),\
 	    --work $(SAFETY_RUN_WORK)/tile/netlist)
 	$(call safety_level,top,$(SAFETY_RUN_TOP),$(SAFETY_RUN_PLAN),$(SAFETY_RUN_WORK),--block rtl/mxu_tile.sv)
-	$(PYTHON) scripts/safety/detection_time.py --build $(SAFETY_RUN_WORK)/detection_time \
+	$(SAFETY_DETECTION) --build $(SAFETY_RUN_WORK)/detection_time \
 	    --figures $(SAFETY_RUN_WORK)/detection_time/figures.txt
 	$(SAFETY_CAMPAIGN) campaign --work $(SAFETY_RUN_WORK) -j $(SAFETY_RUN_JOBS) --build-jobs $(SAFETY_RUN_JOBS) \
 	    --tile-netlist $(SAFETY_RUN_WORK)/tile/instrumented.v --tile-samples $(SAFETY_RUN_WORK)/tile/sample.csv \
@@ -96,7 +99,7 @@ safety-top:
 safety-top-run:
 	$(call safety_level,top,$(SAFETY_TOP_FINAL),$(SAFETY_PLAN),$(SAFETY_WORK)/top_campaign,--block rtl/mxu_tile.sv,\
 	    --carry $(SAFETY_EARLIER)/top/sample.csv --carry-sites $(SAFETY_EARLIER)/top/sites.csv)
-	$(PYTHON) scripts/safety/detection_time.py --build $(SAFETY_WORK)/top_campaign/detection_time \
+	$(SAFETY_DETECTION) --build $(SAFETY_WORK)/top_campaign/detection_time \
 	    --figures $(SAFETY_WORK)/top_campaign/detection_time/figures.txt
 	$(SAFETY_CAMPAIGN) campaign --work $(SAFETY_WORK)/top_campaign -j $(SAFETY_JOBS) --build-jobs $(SAFETY_JOBS) \
 	    --sites-per-model $(SAFETY_MODEL_SITES) --top-netlist $(SAFETY_WORK)/top_campaign/top/instrumented.v \
