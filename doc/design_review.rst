@@ -17,8 +17,11 @@ second broadcast rank (sections 2.4 and 3), with the fixed balance target
 (section 9.1). Rows 68 to 75 are the review of the feed buffers at the column
 taps and the routed clock rebalance (sections 9.1 and 9.2). Rows 76 to 79 are the
 review of a compact outline, which was withdrawn, and rows 80 to 85 the review of
-the checker's fault campaign (sections 5.6 and 5.7). Each reviewer had only the statement of work
-and the changed plan. A bench run is named by its plusarg (top bench
+the checker's fault campaign (sections 5.6 and 5.7). Rows 86 to 90 are the review
+of the INJECT bit select and its functional ECO (sections 5.4, 5.6 and 12.6), and
+rows 91 to 95 a second review of that change, made on the changed
+specification, interface, RTL change and edit list. Each reviewer had only the
+statement of work and the changed plan or documents. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
 
@@ -670,3 +673,105 @@ unless a level is given.
        plus the loops from a capture to the rise of ``fault``. The last
        pair from reset was simulated: 768.2 loops against 768.1 computed.
      - run 027
+   * - 86
+     - Giving INJECT's write data a meaning breaks software written for
+       release 1.3: a start-up check that writes 1 to INJECT would invert bit
+       1 and find the record differing in the wrong bit on a correct block.
+     - serious
+     - INJECT's data stays ignored. The bit lives in a new register
+       INJECT_BIT at 0x01C, reset 0, refused while INJECT_PENDING is 1, and
+       crosses as held data with the INJECT request.
+     - ``inject`` (INJECT with random data and INJECT_BIT at reset checked at
+       bit 0, and the walk of all 32 bits)
+   * - 87
+     - The top is synthesized flat and only registers keep their names, so a
+       second synthesis renumbers the checker's logic cells, and the routed
+       netlist holds repeaters, hold buffers and scan flops that the
+       synthesized one lacks. The change cannot be taken from a netlist
+       diff.
+     - serious
+     - An edit list written against named registers, ports and the nets that
+       keep an RTL name (eco/inject_bit), applied by a scripted stage and
+       proved by the sign-off's equivalence with the resynthesized changed
+       RTL.
+     - run 028 (equiv and rtl PASS)
+   * - 88
+     - The fabric-side register and the compare were taken to stand about
+       600 um apart, so five unbuffered nets would break the 320 ps
+       transition limit, and new hold endpoints and scan hops meet a top
+       closed at +6.4 ps of hold.
+     - serious
+     - The stage runs a repair round with the released slew, setup and hold
+       margins, and a larger hold margin behind changed nets. In the layout
+       the two registers stand within the checker's corner of the spine
+       (run 028 gives the distance), and the route then called for flavour
+       swaps on the stage's own cells.
+     - run 028 (slack and electrical at every corner and mode)
+   * - 89
+     - The router does not keep other nets' wires: the detailed router
+       assigns tracks to every guide, so untouched hold endpoints move by up
+       to 11 ps and the clock nets change.
+     - serious
+     - The stage routes every net again from its guides, as the released
+       routed repair does, and hold at every endpoint and the clock window
+       are judged again. ``[frozen]`` keeps pins, pin order, outline and the
+       placement of released cells, not wires.
+     - run 028 (sign-off hold, clock report and window)
+   * - 90
+     - An arming on a compare's edge applies to the next compare, but a core
+       register loaded only while nothing is armed keeps the old bit, so
+       the record differs in the old bit.
+     - serious
+     - The core's copy loads on every arming that takes effect, including
+       one on a compare's edge, and the interface's race row states the bit.
+     - ``checker_races`` (bit 3 armed, then bit 7, 18 or 31 aimed before, on
+       and after a compare), fault ``inject_bit_on_compare``
+   * - 91
+     - The edit list wrote bus names such as ``hsize[2]`` bare inside command
+       substitution. Plain Tcl runs ``2`` as a command, so the list stops
+       after inserting five flops into chain 9 with undriven D inputs.
+     - serious
+     - Every fixed name is braced and every indexed name is built with
+       ``format``. The first runs had applied the list in OpenROAD, whose
+       Tcl evaluates an unknown numeric command such as ``2`` to the text
+       ``[2]``, so their edits were whole and equivalence passed.
+     - the list sourced in plain tclsh behind recording procedures (164
+       edits), run 028 (equiv PASS)
+   * - 92
+     - The five bits of INJECT_BIT cross from ``hclk`` to ``clk`` without a
+       row in the crossing table, and ``hresetn`` clears them without the
+       handshake, so an arming in the two cycles after the reset edge may
+       take a mixed bit.
+     - lesser
+     - Specification, section 6.4, lists the crossing as qualified held data,
+       with the reset case: the fabric reset reaches the core two to three
+       cycles later and discards that arming. The sign-off configuration
+       lists it, and the clock-to-clock bound of the SDC covers it.
+     - crossings PASS (run 028), ``bus_races`` (``hresetn`` across the
+       handshake)
+   * - 93
+     - A self-test step that writes INJECT_BIT right after reading the last
+       compare's count can meet the previous handshake still open: the write
+       gets ERROR and the INJECT then inverts the previous step's bit.
+     - lesser
+     - Each step first reads STATUS until INJECT_PENDING is 0, and checks the
+       response of both writes (Integration Notes, section 10).
+     - ``inject`` (walk), Integration Notes, section 10
+   * - 94
+     - The walk inverts only the replayed side, so it proves each compare
+       bit's replayed input but not its drained input at the value that the
+       workload holds, such as the sign bits 25 to 31 under results of one
+       sign.
+     - lesser
+     - Specification, section 5.6, lists it among what the walk does not
+       prove.
+     - none
+   * - 95
+     - The chain table and the bench table of the specification did not
+       follow the change, and section 5.7 still gave release 1.3's latent
+       figures with the bit-0 INJECT.
+     - lesser
+     - The chain tables give 4,495 and 375 flip-flops with their polarity,
+       section 12.2 names the new cases, and section 5.7 gives the
+       campaign of run 029 on the changed netlist.
+     - runs 028 and 029

@@ -23,6 +23,17 @@ releases 1.2 (run 023) and 1.1 (run 021) byte for byte. Figures marked with an
 earlier run come from a build whose layout of that level was the same or
 whose figure has not been measured again, as each table states.
 
+The block after release 1.3 adds INJECT_BIT, the register that selects the
+bit that INJECT inverts (ganymede-mxu Interface, section 7.5). It enters
+release 1.3's routed top by a functional ECO (run 028): the make chain
+rebuilds release 1.3, checks its final databases against the released
+checksums, and applies an edit list to the top. The released cells keep
+their places, and the pins, pin order and outline stay. The tile does not
+change. The top's figures marked 028 come from that layout, which was made
+by the chain's stages on run 026's databases and signed off in parts. One
+uninterrupted ``make signoff`` of the change from a clean checkout has not
+run yet, so the change is not released.
+
 2 Hand-off views
 ----------------
 
@@ -77,6 +88,10 @@ Note the following limits of the views:
   count from are given in sections 5 and 6.
 
 The tile's views are needed only to rebuild the top.
+
+After the INJECT_BIT change the top's views are written from the changed
+layout (the flow variant ``inject_bit``), and the tile's are those of its
+unchanged database, whose checksum shows it.
 
 3 Placement and keep-outs
 -------------------------
@@ -192,6 +207,49 @@ appear eleven cycles after a loop's last beat (ganymede-mxu Interface, section 5
 In the top's sign-off run the result outputs met their budget with 72.6 ps to
 spare at the slow corner and 42.0 ps of hold at the fast corner (009).
 
+6.1 Minimum input delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first register of every feature, weight and core reset input is a port
+register at the spine's west end, with no logic before it. The constraints
+give these inputs a minimum delay of 0 ps from the mean clock arrival. The
+timer launches them at the early arrival of the register that the mean
+stands for (367.7 ps at the fast corner, 24.3 ps before the mean of
+392.0 ps) and captures them at each port register's late arrival (409.4 to
+424.9 ps), with no common-path credit between the two. The port registers
+stand within 8 ps of the mean, so the need comes from the 5% derates on the
+whole tree, plus 8 ps of hold uncertainty and about 4.4 ps of hold time.
+Each path must therefore take 54 to 69 ps at the fast corner, of which its
+input buffer and wire take 12.5 to 20.5 ps. In release 1.3's routed database
+(run 030, reading run 026), 4,750 hold buffers of about 12.5 ps each, five to
+seven a path, make up the rest: 1,451 on the feature inputs, 3,294 on the
+weights and 5 on ``rst_n``. The AHB inputs need none, since their run from
+the north pins takes about 206 ps. About 985 of the 4,750 are more than the
+final layout needs at the flow's 10 ps margin, because the repair after the
+clock tree worked on placement estimates.
+
+A parent that guarantees a larger minimum delay lets a rebuild of the block
+leave these buffers out. The guarantee counts from the mean clock arrival at
+each corner, as the budgets above do, and must hold at the slow corner as
+well, which sets the figures below (run 030). A guarantee of 40 ps would free
+3,965 of the 4,750.
+
+=================================  ==============  ============  ===============
+Ports                              Minimum delay   Hold buffers  Worst hold
+                                   that frees all  (run 026)     without them
+=================================  ==============  ============  ===============
+``feat_valid``, ``feat_data``      60 ps           1,451         -59.1 ps (SS)
+``wgt_valid``, ``wgt_data``        61 ps           3,294         -60.2 ps (SS)
+``rst_n``                          49 ps           5             -48.3 ps (SS)
+AHB inputs, ``hresetn``            0 ps            0             +165.7 ps (FF)
+=================================  ==============  ============  ===============
+
+The figures take the buffers' own delay away from the routed paths. They were
+not checked by a rebuild. The flow's repair after the clock tree reads the
+weight inputs up to 14 ps worse than sign-off and keeps a 10 ps margin, so a
+rebuild may keep some buffers unless the guarantee reaches about 70 ps for
+the features, 84 ps for the weights and 62 ps for ``rst_n``.
+
 7 Resets
 --------
 
@@ -227,21 +285,21 @@ The block has full scan with ten chains. ``scan_en`` at 1 selects shift mode, in
 which the tester runs both clocks at 100 MHz. In functional mode ``scan_en`` and
 ``scan_in`` must be held at 0; the functional constraints hold them there and do
 not time them at the core period. The chains are listed below, with the lengths
-of run 023.
+of run 028.
 
 ======  ======  ===================  =================================================
 Chain   Clock   Pins                 Contents
 ======  ======  ===================  =================================================
 0 to 7  clk     ``scan_in[7:0]``,    chain ``k`` passes both chains of tiles ``2k`` and
                 ``scan_out[7:0]``    ``2k + 1``, 3,350 flip-flops
-8       clk     ``scan_in[8]``,      the top's own ``clk`` flip-flops, 4,490
+8       clk     ``scan_in[8]``,      the top's own ``clk`` flip-flops, 4,495
                 ``scan_out[8]``
-9       hclk    ``scan_in[9]``,      all ``hclk`` flip-flops, 370
+9       hclk    ``scan_in[9]``,      all ``hclk`` flip-flops, 375
                 ``scan_out[9]``
 ======  ======  ===================  =================================================
 
 Each tile's chain 0 holds 837 flip-flops and its chain 1 holds 838. A full load
-takes 4,490 shift cycles, 44.9 us at 100 MHz. ``scan_out[7:0]`` read 0 while
+takes 4,495 shift cycles, 45.0 us at 100 MHz. ``scan_out[7:0]`` read 0 while
 ``scan_en`` is 0. ``scan_in`` and ``scan_en`` enter on the west edge and
 ``scan_out`` leaves on the east edge. The order of every chain is in the flow's
 scan_chains.txt of each level.
@@ -251,7 +309,11 @@ it.
 
 Every scan flip-flop has only an inverting output, so each stage inverts. A bit
 reaches ``scan_out`` inverted when the chain's length is odd and true when it is
-even.
+even. Chains 0 to 7 (3,350) give it true. Chains 8 and 9 give it inverted since
+release 1.4, whose five new flip-flops of each clock (INJECT_BIT and the core's
+copy of it) stand just ahead of ``u_checker.inject_armed`` in chain 8 and of
+``u_ahb_regs.inject_request`` in chain 9. In release 1.3 they held 4,490 and
+370 flip-flops and gave it true.
 The shift simulation of run 023 flushed every chain of the routed netlists,
 the top's 31,660 flip-flops in 4,626 cycles with both orders of the two
 clocks' edges and the tile's in 974 cycles.
@@ -338,13 +400,26 @@ After power-up, software brings the block into service as follows.
    0.
 4. Write APPLY, then read STATUS until APPLY_PENDING is 0. The configuration is
    then in force for the next loop.
-5. Write INJECT as a start-up self-test, and read STATUS until INJECT_PENDING is
-   0.
-6. Stream the first layer with idle cycles. The next completed check fails on
-   purpose. MISMATCHES grows by one, ``fault`` rises, and the record holds a
-   result whose FF_DRAINED and FF_REPLAYED differ in bit 0 only. The array's
-   results are not affected.
-7. Write CLEAR. ``fault`` falls and STATUS.RECORD_VALID reads 0.
+5. Run the start-up self-test below while the first layer streams with idle
+   cycles. The array's results are not affected.
+6. Write CLEAR. ``fault`` falls and STATUS.RECORD_VALID reads 0.
+
+The self-test takes 32 steps, one for each bit ``k`` from 0 to 31:
+
+1. Read STATUS until INJECT_PENDING is 0, since the handshake of the step
+   before may still be open after its compare. Write CLEAR and read
+   MISMATCHES.
+2. Write INJECT_BIT with ``k``, then INJECT, checking that both get OKAY, and
+   read STATUS until INJECT_PENDING is 0.
+3. Wait for the next completed check (CHECKS or MISMATCHES changes).
+4. Check that STATUS.FAULT is 1, that MISMATCHES grew by exactly one, and
+   that FF_DRAINED xor FF_REPLAYED equals ``1 << k``.
+
+A step takes one check, about eight loops under the load of the
+Specification, section 5.5, so the test takes about 256 loops (estimate). What it proves
+and what it leaves out is given in the Specification, section 5.6. Software
+written for release 1.3, which writes INJECT alone, still tests bit 0, since
+INJECT_BIT resets to 0.
 
 Between layers, software stages the next configuration, writes APPLY and waits for
 APPLY_PENDING to be 0 before it streams the new layer. A layer streamed earlier may
@@ -372,8 +447,9 @@ result at a time and raises ``fault`` on a mismatch (ganymede-mxu
 Specification, section 5). Its diagnostic coverage of single permanent
 stuck-at faults and its detection time were measured by the fault campaign of
 run 027 on the final netlists of release 1.3, whose layout equals that of
-release 1.2. The method and the figures of each unit are given in the
-Specification, section 5.7.
+release 1.2, and the top's part again by run 029 on the top after the
+INJECT_BIT change, with the 32-step walk as its closing test. The method and
+the figures of each unit are given in the Specification, section 5.7.
 
 11.1 Coverage and detection time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,14 +457,15 @@ Specification, section 5.7.
 The campaign gave the following figures.
 
 ==========================================  ==========================
-Figure                                      Value (run 027)
+Figure                                      Value (runs 027 and 029)
 ==========================================  ==========================
-faults simulated                            7,770 tile, 19,456 top
-diagnostic coverage of the array            94.27% (93.64 to 94.91%)
-dangerous faults simulated                  11,910
+faults simulated                            7,770 tile, 19,675 top
+diagnostic coverage of the array            94.27% (93.63 to 94.90%)
+dangerous faults simulated                  11,922
 captured samples to detection               461 at worst, 48.4 mean
 detection time under load, worst            3,688 loops, 254.5 us
 detection time under load, mean             387 loops, 26.7 us
+latent faults of the checker                792, all revealed by the walk
 ==========================================  ==========================
 
 The coverage is a stratified estimate over the units, weighted by their
@@ -434,14 +511,19 @@ layer's pattern uses it.
 
 Top faults that change no result beat, most of them in the checker's own
 units (capture, SRAM wrappers, spare lane and compare, counters, crossings
-and control), raise ``fault`` (4,362 faults) or stop or slow the checks
-(667, seen as ``CHECKS`` or ``SKIPPED`` apart from the fault-free run). Of
-the faults that did neither, 85 are latent and revealed by the closing
-INJECT, and 110 are latent and not revealed by it. The unrevealed ones hold a
-compare bit other than bit 0 at equal, or lose some increments of
-``MISMATCHES`` while ``fault`` still rises. They lie in the crossings (74,
-where the compare's cells count), the control registers (33) and the spare
-lane and compare (3).
+and control), raise ``fault`` (4,371 faults in run 029) or stop or slow the
+checks (674, seen as ``CHECKS`` or ``SKIPPED`` apart from the fault-free
+run). Of the faults that did neither, 792 are latent, and the 32-step walk
+reveals every one of them: control 419, crossings 274, spare lane and
+compare 50, clock tree 46 and scan 3. With the bit-0 INJECT as the closing
+test, run 027 had found 85 latent faults that it revealed and 110 that it
+did not, which held a compare bit other than bit 0 at equal or lost some
+increments of ``MISMATCHES``. Those 110 were simulated again on the changed
+netlist, and the walk reveals all of them. The walk also writes INJECT_BIT,
+sets each bit of the replayed result once and checks the record, so it
+reaches logic that run 027's closing test left still: many faults that run
+027 counted as no effect, or as no effect on unused logic, now count as
+latent and revealed.
 
 11.4 What software must watch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,11 +536,14 @@ Software must watch the following, in addition to ``fault``.
 - ``SKIPPED`` must stay at 0 under the load of the Specification, section
   5.5. Skipped samples
   lengthen the detection time in proportion.
-- An INJECT written periodically, for example once a layer, must raise
-  ``fault`` and give ``MISMATCHES`` one more at the next compare, with a
-  record whose drained and replayed results differ in bit 0 only. It reveals
-  a latent fault of the compare's mismatch path, the count and ``fault``,
-  but not one that holds another bit of the compare at equal.
+- The self-test of section 10, repeated periodically, for example one step a
+  layer with ``k`` advancing, must raise ``fault`` and give ``MISMATCHES``
+  one more at each step, with a record whose drained and replayed results
+  differ in bit ``k`` alone. It reveals a latent fault that holds any compare
+  bit at equal, and faults of the count, ``fault`` and the replayed side of
+  the record. It does not prove FF_SAMPLE, FF_LOCATION, the drained side of
+  the record beyond the bits that the workload toggles, or a counter fault
+  that acts only at count values that the walk does not pass.
 - After a real mismatch, the first-fault record names the tile and lane.
 
 12 Estimates, weaknesses and open items
@@ -506,6 +591,19 @@ names the run that shows it.
   slow corner only (review row 69). The fast window has 8.2 ps to spare
   (36.8 ps against 45, run 023). Before the rebalance the routed window with
   the feeds was 56.1 ps slow and 46.5 ps fast (run 019).
+- The INJECT_BIT change routes every net again from its guides as well, so
+  the hold of untouched endpoints moved: the top's worst hold fell from
+  +6.4 ps (run 026) to +4.0 ps at ``u_sequencer.east_wgt_n[53]``'s scan input
+  (run 028), and the fast clock window rose from 36.8 to 39.6 ps against 45.
+- The change was made and signed off in parts by run 028, on run 026's
+  databases: the ECO stage, then its flavour swaps by their own commands
+  before they joined the stage, the finish, the tile's and the top's sign-off
+  and the project's checks. One uninterrupted ``make signoff`` of the change
+  from a clean checkout has not run.
+- The positions of the Specification, section 8.2, are the plan's estimates.
+  The placer put the control registers beside the checker, so the crossing
+  of INJECT_BIT runs about 10 um (run 028), not the 600 um that the estimate
+  gave.
 - The routed repair routes every net again from its guides (44.5 min at 10
   threads in run 023, 61 min in run 016), because the router assigns tracks
   to every guide whether or not a net kept its wire. In run 016 the new route

@@ -225,7 +225,8 @@ register read-only                                      writes
                                                         INTERVAL and APPLY
 ``STATUS.CORE_RESET`` is 1                              writes to APPLY and INJECT
 ``STATUS.CONFIG_INVALID`` is 1                          writes to APPLY
-``STATUS.INJECT_PENDING`` is 1                          writes to INJECT
+``STATUS.INJECT_PENDING`` is 1                          writes to INJECT and
+                                                        INJECT_BIT
 ======================================================  ==============================
 
 6.4 Read data
@@ -242,8 +243,8 @@ register returns the written value. Reads of the command registers return 0.
 7.1 Map
 ~~~~~~~
 
-The registers are 32 bits wide at byte offsets on ``haddr[11:0]``. Offset 0x01C and
-the offsets from 0x040 upward are not in the map.
+The registers are 32 bits wide at byte offsets on ``haddr[11:0]``. The offsets
+from 0x040 upward are not in the map.
 
 ======  ===========  ======  ============  ================================================
 Offset  Name         Access  Reset         Content
@@ -256,9 +257,11 @@ Offset  Name         Access  Reset         Content
 0x00C   APPLY        W                     any write commits the staging registers
 0x010   CLEAR        W                     any write clears ``fault`` and empties the
                                            first-fault record
-0x014   INJECT       W                     any write arms a one-shot inversion of bit 0
-                                           of the next completed replay
+0x014   INJECT       W                     any write arms a one-shot inversion of bit
+                                           INJECT_BIT.BIT of the next completed replay
 0x018   STATUS       R       0x0000_0001   status flags (section 7.3)
+0x01C   INJECT_BIT   RW      0x0000_0000   bit that INJECT inverts, BIT in [4:0], other
+                                           bits read 0
 0x020   CHECKS       R       0x0000_0000   completed compares that matched
 0x024   MISMATCHES   R       0x0000_0000   completed compares that mismatched
 0x028   SKIPPED      R       0x0000_0000   samples skipped with both buffers busy
@@ -334,13 +337,21 @@ restarts the numbering of sample opportunities at the next loop.
 **CLEAR** sets ``fault`` to 0 and empties the first-fault record at the end of its
 data phase. The counters are not changed.
 
-**INJECT** raises a request to the core, which arms a one-shot inversion of bit 0 of
-the replayed result and then acknowledges. ``STATUS.INJECT_PENDING`` is 1 until the
-handshake has completed. The next compare that completes after the arming uses the
-inverted value. This gives a mismatch whose FF_DRAINED and FF_REPLAYED differ in bit
-0, and the inversion is then disarmed. An INJECT written while an earlier one is
-armed but not yet used adds nothing, so one compare is inverted. An INJECT armed
-in the ``clk`` cycle in which a compare completes applies to the next compare.
+**INJECT** raises a request to the core, which arms a one-shot inversion of bit
+``k`` of the replayed result and then acknowledges, where ``k`` is INJECT_BIT.BIT.
+INJECT's write data is ignored. ``STATUS.INJECT_PENDING`` is 1 until the handshake
+has completed. The next compare that completes after the arming uses the inverted
+value. This gives a mismatch whose FF_DRAINED xor FF_REPLAYED equals ``1 << k`` on a
+correct array, and the inversion is then disarmed. An INJECT written while an
+earlier one is armed but not yet used adds nothing and keeps the armed bit, so one
+compare is inverted. An INJECT armed in the ``clk`` cycle in which a compare
+completes applies to the next compare, with its own bit.
+
+**INJECT_BIT** holds BIT in bits [4:0], and the other bits read 0. It resets to 0,
+so software that never writes it gets bit 0 as in release 1.3. A write gets ERROR
+while INJECT_PENDING is 1 and leaves BIT unchanged, so BIT is stable from the
+INJECT until the core has armed it. The core keeps its own copy of the armed bit,
+so a write after INJECT_PENDING has fallen changes only later armings.
 
 7.6 Counters and record
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,32 +456,56 @@ compare with it.
      - ERROR, because STATUS.CORE_RESET reads 1 until the end of the next
        cycle. Other transfers in that cycle are served.
      - ``fabric_reset`` (PATTERN written and read in that cycle),
-       ``bus_races`` (APPLY and INJECT in that cycle and in the next)
+       ``bus_races`` (APPLY and INJECT in that cycle and in the next, and
+       INJECT_BIT written in that cycle and used by an INJECT in the next)
    * - INJECT while an INJECT is pending
      - ERROR.
      - ``inject``
+   * - INJECT with any write data and INJECT_BIT at its reset value
+     - Bit 0 is inverted, as in release 1.3.
+     - ``inject`` (INJECT with random data, record checked)
+   * - Write to INJECT_BIT while an INJECT is pending
+     - ERROR. BIT keeps its value, and the pending INJECT inverts the bit
+       that was written before it.
+     - ``inject`` (INJECT_BIT written right after an INJECT)
+   * - Write to INJECT_BIT while STATUS.CORE_RESET is 1
+     - OKAY. The value is written and reads back.
+     - ``core_reset``
+   * - INJECT with INJECT_BIT = ``k``, for each ``k`` from 0 to 31
+     - The next compare mismatches with FF_DRAINED xor FF_REPLAYED equal to
+       ``1 << k``, ``fault`` rises and MISMATCHES grows by one. Bits [31:5]
+       of the write to INJECT_BIT are ignored.
+     - ``inject`` (all 32 bits with random upper bits and INJECT data, the
+       whole record checked at each step)
    * - INJECT armed, then a second INJECT armed before any compare completes
-     - The second adds nothing. One compare is inverted.
+     - The second adds nothing and keeps the armed bit, whatever INJECT_BIT
+       holds at the second arming. One compare is inverted.
      - ``checker_races`` (second arming during a held replay and before a
-       loop), model: ``Checker.inject``
+       loop, with bits 3 then 7 and 12 then 25), ``inject`` (INJECT_BIT
+       rewritten before the compare), model: ``Checker.inject``
    * - INJECT armed in the ``clk`` cycle in which a compare completes
      - That compare uses the arming in force before it, so it is inverted only
-       if an earlier INJECT was armed. The new arming applies to the next
-       compare.
+       if an earlier INJECT was armed, in that arming's bit. The new arming
+       applies to the next compare, with the bit that INJECT_BIT held at the
+       new INJECT.
      - ``checker_races`` (compare one edge before, on and after the arming,
-       with and without an earlier arming)
+       with and without an earlier arming on bit 3, the new arming on bit 7,
+       18 or 31, and a CLEAR between the compares so that the record shows
+       each compare's bit)
    * - INJECT armed, or pending, when ``rst_n`` is asserted
-     - Discarded unless a compare has used it. The handshake still completes and
-       INJECT_PENDING falls.
+     - Discarded unless a compare has used it, and the core's copy of the bit
+       returns to 0. The handshake still completes and INJECT_PENDING falls.
+       INJECT_BIT keeps its value, and a later INJECT inverts that bit.
      - ``bus_races`` (armed before ``rst_n`` falls, and armed at edges from
-       ``R - 2`` to ``R + 6``)
+       ``R - 2`` to ``R + 6``, with a random non-zero bit)
    * - INJECT armed when ``hresetn`` is asserted
-     - Discarded. No compare is inverted afterwards.
-     - ``fabric_reset``
+     - Discarded. No compare is inverted afterwards. INJECT_BIT reads 0.
+     - ``fabric_reset`` (armed on bit 14, and INJECT_BIT 27 written before
+       the reset in mid-traffic)
    * - INJECT pending when ``hresetn`` is asserted
-     - Discarded.
+     - Discarded. INJECT_BIT reads 0, and a later INJECT inverts bit 0.
      - ``bus_races`` (``hresetn`` one to six cycles after the INJECT, with
-       INJECT_PENDING read 1 just before)
+       INJECT_PENDING read 1 just before and non-zero bits)
    * - CLEAR on the edge on which a new mismatch is counted
      - ``fault`` stays 1. The record is emptied and then filled by the new
        mismatch's report if it arrives on that edge or later.
@@ -604,9 +639,10 @@ act on the edges below. ``c`` and ``h`` stand for the first ``clk`` or
 ===================================================  ==============================================
 Event                                                Edge
 ===================================================  ==============================================
-INJECT whose data phase ends on ``hclk`` edge ``H``  armed on ``clk`` edge ``c + 2``. A compare
-                                                     on the same edge uses the arming in force
-                                                     before it.
+INJECT whose data phase ends on ``hclk`` edge ``H``  armed on ``clk`` edge ``c + 2`` with the
+                                                     bit that INJECT_BIT held on ``H``. A
+                                                     compare on the same edge uses the arming in
+                                                     force before it.
 Event on ``clk`` edge ``C`` (compare, skip,          counted on ``hclk`` edge ``h + 2``. ``fault``
 misaligned cycle)                                    rises with MISMATCHES on that edge.
 Report of a mismatch compared on ``clk`` edge ``C``  reaches the record on ``hclk`` edge ``h + 2``
@@ -620,7 +656,7 @@ Acknowledge fallen on ``hclk`` edge ``A'``           the core sends a new report
                                                      ``h + 2``. A read, or the first data-phase
                                                      cycle of an APPLY or INJECT, that ends on
                                                      edge ``h + 2`` or later sees it.
-CLEAR, APPLY or INJECT                               acts on the ``hclk`` edge that ends its data
+CLEAR, APPLY, INJECT or a write to INJECT_BIT        acts on the ``hclk`` edge that ends its data
                                                      phase
 Read of a register                                   returns the value held before the edge that
                                                      ends its data phase

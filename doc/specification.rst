@@ -48,8 +48,14 @@ Planned (estimate)    26,000  15,000    431,000
 Synthesized           19,899  17,499    335,883
 Final                 21,718  50,179    397,667
 Placed                22,452  58,564    417,796
+Final, run 028        21,718  50,484    397,972
+Placed, run 028       22,452  58,869    418,101
 Planned (corrected)   22,500  58,600    418,000
 ====================  ======  ========  ==========
+
+The INJECT_BIT change (run 028) added 319 cells to the top and removed 14:
+the new flip-flops and gates, taps on the released nets that they read,
+repeaters and 18 hold buffers. The breakdown below is that of release 1.3.
 
 The tile lies 14% under its estimate, because its six lanes need fewer cells
 than the estimate allowed (runs/002). The top's own cells lie almost four
@@ -385,9 +391,13 @@ select between the two buffers.
 The compare is made once all beats are replayed and the drained result is
 present. A match counts in ``CHECKS``. A mismatch counts in ``MISMATCHES``, raises
 ``fault`` and sends a first-fault report (sample number, tile, lane, drained
-result, replayed result). An armed INJECT inverts bit 0 of the replayed result in
-the next compare and is then disarmed. The buffer is free after its compare. A
-core reset frees both buffers and disarms INJECT.
+result, replayed result). An armed INJECT inverts one bit of the replayed result
+in the next compare and is then disarmed. The bit is INJECT_BIT.BIT, which the
+core copies into its own register whenever an arming takes effect: an arming
+while nothing is armed, or one in the cycle in which a compare completes, which
+applies to the next compare. A second arming before any compare keeps the armed
+bit. The buffer is free after its compare. A core reset frees both buffers,
+disarms INJECT and clears the armed bit.
 
 5.5 Check rate
 ~~~~~~~~~~~~~~
@@ -442,19 +452,39 @@ The compare cannot see the following faults:
   wrong result, stop or slow the checks, or leave the checker unable to
   report a mismatch
 
-INJECT inverts bit 0 of the replayed result in one compare. It proves the
-compare's mismatch path for bit 0, one increment of ``MISMATCHES`` and
-``fault`` end to end. It cannot reveal a fault that holds another bit of the
-compare at equal, or a fault of the ``MISMATCHES`` counter that loses only
-the increments from some count values. Software must therefore also watch
-``CHECKS`` grow and ``SKIPPED`` stay small. The measured coverage is given in section 5.7.
+INJECT inverts the bit of the replayed result that INJECT_BIT selects in one
+compare. A self-test of 32 steps proves the checker's mismatch path bit by bit.
+Each step writes CLEAR, then INJECT_BIT = ``k`` and INJECT, waits for the next
+compare, and checks that ``fault`` is 1, that ``MISMATCHES`` grew by exactly
+one, and that the record holds FF_DRAINED xor FF_REPLAYED = ``1 << k``. The
+walk proves the following:
+
+- each of the 32 compare bits in its mismatch direction
+- the replayed side of the record, every bit, since each step sets one
+- 32 increments of ``MISMATCHES`` in a row, with the rise of ``fault`` and
+  the record's handshake at each
+
+It does not prove FF_SAMPLE or FF_LOCATION, whose values follow the rotation
+and are not known to the walk, or the drained side of the record beyond the
+bits that the workload toggles. The walk inverts the replayed side only, so
+it proves each compare bit's replayed input but not its drained input at the
+value that the workload holds there: under results of one sign, bits 25 to 31
+equal the sign, and a drained input stuck at that value is not seen. A
+counter fault that acts only at count values that the walk does not pass also
+stays hidden. Software must therefore
+also watch ``CHECKS`` grow and ``SKIPPED`` stay small. The measured coverage
+is given in section 5.7.
 
 5.7 Measured coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
 The coverage of section 5.6 was measured by simulating single permanent
 stuck-at-0 and stuck-at-1 faults on the output pins of the final netlists
-(run 027, on the layout of release 1.3, which equals release 1.2's). Tile
+(run 027, on the layout of release 1.3, which equals release 1.2's). The
+top's part ran again on the top after the INJECT_BIT change (run 029), with
+the 32-step walk of section 5.6 as its closing test, and the figures below
+are those of run 029 with the tile's part of run 027, whose tile netlist is
+the same. Tile
 faults are simulated in the tile's final netlist, placed in one of the
 sixteen tiles drawn at random, with the top and the other tiles as RTL. Top faults are simulated in the
 top's final netlist with the tiles as RTL. Every simulation is at zero delay
@@ -504,11 +534,12 @@ hung                            the bus, APPLY or INJECT stops answering within 
 safe, detected                  no result beat differs and ``fault`` rises
 check lost                      ``CHECKS`` or ``SKIPPED`` differ from the fault-free
                                 run
-latent, revealed                a closing CLEAR and INJECT do not give one more
-                                ``MISMATCHES`` and ``fault`` at the next compare
-latent, not revealed            the INJECT test passes, but a compare of a drained
-                                result wrong in one bit alone (each bit from 1 to
-                                31) does not count or raise ``fault``
+latent, revealed                the closing walk of section 5.6 fails in a step:
+                                ``fault``, one more ``MISMATCHES`` or the record's
+                                two results
+latent, not revealed            the walk passes, but a compare of a drained result
+                                wrong in one bit alone (each bit from 1 to 31)
+                                does not count or raise ``fault``
 no effect, unused               the faulted net never takes the opposite value
 no effect                       the rest
 ==============================  =====================================================
@@ -523,7 +554,9 @@ which overstates it.
 
 The following table gives the coverage of each unit. Sites count both stuck
 values of each output pin, and a unit with as many faults as sites was taken
-whole.
+whole. The change's cells join the units of the registers that they drive,
+and run 029 kept run 027's faults of every released cell (seed 3), so the
+units differ from run 027 only by the new cells' sites and faults.
 
 =====  =======================  ======  ======  =========  ========  ========  =============
 Level  Unit                     Sites   Faults  Dangerous  Detected  Coverage  95% interval
@@ -542,11 +575,11 @@ top    sequencer                   890     890        433       144      33.3   
 top    result merge              8,600   1,500      1,487     1,353      91.0   89.4 to 92.3
 top    capture                   4,812   1,500          0         0         -              -
 top    SRAM wrappers             1,766   1,766          0         0         -              -
-top    spare lane and compare   14,938   1,500          0         0         -              -
-top    control                   3,364   1,500        134         1       0.7     0.1 to 4.1
-top    crossings                 1,178   1,178         27         0       0.0    0.0 to 12.5
+top    spare lane and compare   15,186   1,525          0         0         -              -
+top    control                   3,692   1,660        146         1       0.7     0.1 to 3.8
+top    crossings                 1,188   1,188         27         0       0.0    0.0 to 12.5
 top    clock tree                4,232   2,400      1,310       679      51.8   49.1 to 54.5
-top    scan                      3,922   3,922        211       181      85.8   80.4 to 89.9
+top    scan                      3,946   3,946        211       181      85.8   80.4 to 89.9
 =====  =======================  ======  ======  =========  ========  ========  =============
 
 The other classes of each unit are the following.
@@ -566,13 +599,13 @@ top    rank A                      324         4     0        40      1         
 top    rank B                        0         0     0         0      0         0            0           4     234
 top    sequencer                   170        43    76        10    117         0            0         257      73
 top    result merge                  0       134     0         2      0         0            0           8       3
-top    capture                       0         0     0      1055     34         0            0         115     296
+top    capture                       0         0     0      1055     34         0            0         110     301
 top    SRAM wrappers                 0         0     0      1357      2         0            0          28     379
-top    spare lane and compare        0         0     0      1268     17         0            3          34     178
-top    control                     117         0    25         6    313        59           33         517     429
-top    crossings                    12         2    44       274    132        17           74         217     406
-top    clock tree                  544        57    31       332     45         9            0          27     676
-top    scan                         14         7    11        18      5         0            0         761    2925
+top    spare lane and compare        0         0     0      1277     17        50            0          35     146
+top    control                     127         0    32         6    320       419            0         418     337
+top    crossings                    12         2    44       274    132       274            0         180     270
+top    clock tree                  544        57    31       332     45        46            0          27     639
+top    scan                         14         7    11        18      5         3            0         720    2987
 =====  =======================  ======  ========  ====  ========  =====  ========  ===========  ==========  ======
 
 No unit that section 5.6 gives as covered had a fault compared and missed:
@@ -588,11 +621,15 @@ The port rank is missed whole. The sequencer, the control registers and the
 clock tree are detected only where a fault reaches logic that the two sides
 do not share (33.3%, 0.7% and 51.8%), as section 5.6 states.
 Faults of the checker's own units (capture, SRAM wrappers, spare lane and
-compare) change no result beat. They raise ``fault`` (3,680 faults), stop or
-slow the checks (53), or stay latent (3, none of which INJECT reveals).
+compare) change no result beat. They raise ``fault`` (3,689 faults), stop or
+slow the checks (53), or stay latent (50, all of which the walk reveals).
+No fault of the top is latent and not revealed by the walk (110 in run 027,
+with the bit-0 INJECT as the closing test). Run 027's 110 were simulated
+again on the changed netlist, every one of their cells being kept, and the
+walk reveals all 110.
 
 Over the whole array, weighted by fault sites, 94.27% of the dangerous
-faults are detected (93.64 to 94.91%, over 11,910 dangerous faults
+faults are detected (93.63 to 94.90%, over 11,922 dangerous faults
 simulated). A detected fault raised ``fault`` at worst 461 and on average
 48.4 captured samples after its first wrong beat. Twenty faults raised it on
 a sample compared before their first wrong beat and count as one sample.
@@ -692,6 +729,8 @@ apply acknowledge    clk > hclk  synchronizer
 staging words        hclk > clk  qualified     held while request or acknowledge is high
 inject request       hclk > clk  synchronizer  four-phase level handshake
 inject acknowledge   clk > hclk  synchronizer
+inject bit           hclk > clk  qualified     INJECT_BIT, held while request or
+                                               acknowledge is high
 event counters       clk > hclk  synchronizer  four 4-bit Gray counters, bit by bit
 report valid         clk > hclk  synchronizer  four-phase valid and acknowledge
 report acknowledge   hclk > clk  synchronizer
@@ -708,6 +747,14 @@ copy. It then raises its acknowledge and drops it when the request falls. A
 falling request is never a new request, and a request that falls before the
 commit aborts it. A fabric reset therefore aborts an uncommitted copy and leaves
 the committed shadow alone.
+
+INJECT_BIT is refused while the INJECT request or its acknowledge is high, so
+it holds still from the INJECT until the core has armed. The core copies it on
+the arming edge, which follows from the synchronized request. A fabric reset
+clears INJECT_BIT without the handshake, so an arming in the two ``clk`` cycles
+after the reset edge may take a mix of the old and new bits. The fabric reset
+then reaches the core and discards that arming with its bit, and a compare
+in between is counted only in the core, whose events the fabric reset drops.
 
 Each core event class (check matched, mismatch, skipped sample, misaligned cycle)
 is counted in a 4-bit Gray counter. The ``hclk`` side adds the modulo-16
@@ -747,15 +794,15 @@ Scan is full scan with ten chains at the top and two in each tile. Chains never
 mix the two domains, and no chain ends on the first stage of a synchronizer. The
 tiles' chains are joined in the top's RTL, and the flow stitches only the top's
 own flip-flops, into chains 8 and 9, whose ``scan_out`` ports the RTL drives to
-0. The chains are listed in the table below, with the lengths of run 009.
+0. The chains are listed in the table below, with the lengths of run 028.
 
 =======  ======  ==========  ====================================================
 Chain    Clock   Flip-flops  Contents
 =======  ======  ==========  ====================================================
 0 to 7   clk     3,350       chain ``k``: both chains of the north tile ``2k``,
                              then both chains of the south tile ``2k + 1``
-8        clk     4,490       the top's own ``clk`` flip-flops
-9        hclk    370         all ``hclk`` flip-flops
+8        clk     4,495       the top's own ``clk`` flip-flops
+9        hclk    375         all ``hclk`` flip-flops
 =======  ======  ==========  ====================================================
 
 Chain ``k`` of the tiles enters at ``scan_in[k]`` on the west edge, follows the
@@ -767,8 +814,9 @@ the east edge.
 
 A tile holds 1,675 scan flip-flops (chains of 837 and 838). Two tiles to a
 chain give 3,350. The top's own logic held 3,440 ``clk`` flip-flops in one
-chain, close to that, until rank B added 1,050 (estimate), so a full load now
-takes about 4,490 shift cycles (44.9 us at 100 MHz). The longer chain 8 is
+chain, close to that, until rank B added 1,050 (estimate) and the INJECT_BIT
+change five more, so a full load now takes 4,495 shift cycles (45.0 us at
+100 MHz). The longer chain 8 is
 kept, since splitting it would take two more ports on each side.
 One tile to a chain would halve that but needs nineteen chains, with nine more
 ports on each side of the die.
@@ -1291,34 +1339,45 @@ simulated by the project's models (``tb/models/``), which overwrite on write and
 give read data only in the cycle after a read, and a scrambled word in any other
 cycle. The top bench has the runs below, each selected by its ``+test`` plusarg.
 
-============  =======================================================================
-Run           What it shows
-============  =======================================================================
-workload      Back-to-back loops at full rate with APPLY between layers give the
-              right results and the throughput figure, and the activity for power.
-check_rate    With 64-beat loops and one idle cycle in eight, checks complete often
-              enough and no false mismatch occurs.
-standing      Back-to-back 12-beat loops (group 3's drain edge) and 256-beat loops
-              at full-scale data of either sign are exact.
-patterns      Pattern corners and the zero fill are exact, and an APPLY while idle,
-              between back-to-back loops, or held by an open loop takes effect from
-              the right loop.
-core_reset    ``rst_n`` alone in mid-traffic keeps the counters, the record and
-              ``fault``, refuses APPLY and INJECT, carries out a pending APPLY, and
-              returns the configuration to its reset values.
-fabric_reset  ``hresetn`` alone at several offsets around an APPLY, and with events
-              and an INJECT in flight, leaves the core computing, and the first AHB
-              transfer after release is served.
-misaligned    A weight stall of 10 cycles and skewed streams are counted in
-              ``MISALIGNED`` without loss, and the spare lane ignores those cycles.
-replay        Replay buffers reused with complementary data, and idle gaps of 1, 2,
-              3 and more cycles, give no false mismatch.
-inject        INJECT raises ``fault`` with the expected record, a second INJECT
-              while one is pending is refused, CLEAR empties the record, and a
-              second mismatch fills it.
-ahb           The OKAY and ERROR rules of the AHB slave hold, including the
-              back-to-back cases and the read right after a write.
-============  =======================================================================
+==============  =======================================================================
+Run             What it shows
+==============  =======================================================================
+workload        Back-to-back loops at full rate with APPLY between layers give the
+                right results and the throughput figure, and the activity for power.
+check_rate      With 64-beat loops and one idle cycle in eight, checks complete often
+                enough and no false mismatch occurs.
+standing        Back-to-back 12-beat loops (group 3's drain edge) and 256-beat loops
+                at full-scale data of either sign are exact.
+patterns        Pattern corners and the zero fill are exact, and an APPLY while idle,
+                between back-to-back loops, or held by an open loop takes effect from
+                the right loop.
+core_reset      ``rst_n`` alone in mid-traffic keeps the counters, the record and
+                ``fault``, refuses APPLY and INJECT, serves INJECT_BIT, carries out a
+                pending APPLY, and returns the configuration to its reset values.
+fabric_reset    ``hresetn`` alone at several offsets around an APPLY, and with events
+                and an INJECT in flight, leaves the core computing, resets
+                INJECT_BIT and an armed inversion, and the first AHB transfer after
+                release is served.
+misaligned      A weight stall of 10 cycles and skewed streams are counted in
+                ``MISALIGNED`` without loss, and the spare lane ignores those cycles.
+replay          Replay buffers reused with complementary data, and idle gaps of 1, 2,
+                3 and more cycles, give no false mismatch.
+inject          INJECT raises ``fault`` with the expected record, a second INJECT or
+                an INJECT_BIT write while one is pending is refused, INJECT with
+                random data and INJECT_BIT at reset inverts bit 0, the walk of all 32
+                bits gives each step's record, CLEAR empties the record, and a
+                second mismatch fills it.
+ahb             The OKAY and ERROR rules of the AHB slave hold, including the
+                back-to-back cases, the read right after a write and INJECT_BIT as an
+                RW register.
+bus_races       Requests aimed at one ``hclk`` edge meet in the orders of the
+                Interface, section 9.1: reads around APPLY, CLEAR and counter
+                growth, and INJECT and INJECT_BIT around both resets.
+checker_races   Requests aimed at one ``clk`` edge meet in the orders of the
+                Interface, section 9.1: armings, skips and CLEAR around a compare,
+                with distinct bits for armings on a compare's edge, against the
+                model's expected event sequence.
+==============  =======================================================================
 
 The tile testbench (``tb/mxu_tile_tb.sv``) drives one tile through its ports
 against a model of the lanes, and has the runs below.
@@ -1385,7 +1444,7 @@ orientation, chains and routing layers).
 
 The RTL was frozen at commit 8f2584c. The first whole runs of both levels (run
 009) called for no change of the function: their misses were in the layout, the
-grid and the constraints. Two changes of the top's RTL followed, with their
+grid and the constraints. Three changes of the top's RTL followed, with their
 reasons below. A later RTL change cites the report line, the review finding or the
 failing test that calls for it.
 
@@ -1406,6 +1465,11 @@ latency (sections 2.4,     ``u_tile[15].u_tile/in_feat[245]; 168 of 13130``
 3.1 and 3.3)               ``endpoints miss``, and the same broadcast at -69.7 ps
                            and -88.1 ps on the routed extractions of runs 014
                            and 015 (section 3.1)
+INJECT_BIT, the bit that   run 027: 110 latent checker faults that INJECT
+INJECT inverts (sections   cannot reveal, 70 holding a compare bit other than
+5.4 and 5.6), a patch of   bit 0 at equal. Taken by a functional ECO on release
+the frozen RTL in          1.3's routed top (run 028)
+eco/inject_bit
 =========================  =====================================================
 
 The lengths of chains 0 to 7 follow from the tile's netlist (two tiles of 1,675

@@ -53,3 +53,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 025-fault-campaign-first,2026-12-25,both,campaign,,,,,,,,,a21a4ef,"first checker fault campaign on release 1.2's final netlists: 6,853 tile and 14,835 top faults; no dangerous fault compared and missed in a unit covered by design; figures step stopped on 5 detections before the first wrong beat; compare-bit recheck moved 110 faults to latent not revealed by INJECT; superseded by run 027"
 026-make-signoff,2026-12-25,both,signoff,10.1,0.0,6.4,0,0,91600,58580,6449,c3953ab,"make signoff from a clean checkout with an empty build folder on a new machine, uninterrupted, exit 0, 4 h 51 min 5 s with CI and the fault campaign beside it; tile SIGNOFF PASS (28); top SIGNOFF PASS (31, record 17/17, faults 18/18); every project check PASS; final databases equal runs 021 and 023; release 1.3 views (22, 3 estimates)"
 027-fault-campaign,2026-12-25,both,campaign,,,,,,,,,c3953ab,"checker fault campaign on run 026 final netlists (equal to release 1.2): 7,770 tile and 19,456 top faults; no fault compared and missed in a unit covered by design; array coverage 94.27% (93.64 to 94.91) over 11,910 dangerous; worst 461 samples to detection (3,688 loops, 254.5 us under the check-rate load), mean 48.4 (387 loops, 26.7 us); 85 latent revealed by INJECT, 110 not"
+028-functional-eco,2026-12-26,top,signoff,5.9,0.0,4.0,0,0,91637,58869,6611,e212728,"INJECT_BIT by functional ECO on run 026's databases (checksums checked): edit list 164 edits, 319 cells added (37 taps, 18 hold buffers), 14 removed, 0 released cells resized or moved; every net routed again from its guides, 0 violations; 5 flavour swaps took -5.8 to +5.9 ps; tile SIGNOFF PASS (28); top sign-off of the changed layout in parts; every project check PASS; chains 8 and 9 now 4,495 and 375, scan_out inverted"
+029-fault-campaign-inject-bit,2026-12-26,top,campaign,,,,,,,,,e212728,"top part of the checker fault campaign on run 028 final netlist (before its five flavour swaps, same models), closing test the 32-step INJECT_BIT walk; 19,675 top faults, run 027 ids kept for every released cell, tile part from run 027 (tile netlist equal); array coverage 94.27% (93.63 to 94.90) over 11,922 dangerous; 792 latent faults, all revealed by the walk, none unrevealed; run 027 110 unrevealed all revealed on the changed netlist"
+030-port-rank-hold-buffers,2026-12-26,top,analysis,,,6.4,,,,,6593,c3953ab,"reports of run 026's routed top only: 4,750 hold buffers on the port rank's D paths from the tree stage's repair, need of 54 to 69 ps at FF from the derate spread without common-path credit; a minimum input delay of 60 ps (feat), 61 ps (wgt) and 49 ps (rst_n) from the mean arrival would free them"
