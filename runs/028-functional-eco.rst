@@ -180,5 +180,12 @@ No uninterrupted ``make signoff`` of the change has run. The stages, the
 flavour swaps and the checks ran as listed above, and the flavour swaps by
 their own commands before they joined ``make top-functional-eco``. The
 release 1.3 part of the chain, which rebuilds the released top and checks
-its checksums, ran in run 026 and was taken from that build here. ``make
-release-views`` has not run on the changed layout.
+its checksums, ran in run 026 and was taken from that build here.
+
+``make release-views RELEASE_RUN=028`` then wrote the hand-off views from
+the changed top in the same build (02:01 to 02:04), the top's Liberty and LEF
+each corner in a session of its own on the variant::
+
+    PASS  22 views, 549,039,180 bytes, 3 marked as estimates; manifest build/release/manifest.csv
+
+No release was made from them.
