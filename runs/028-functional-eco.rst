@@ -60,6 +60,22 @@ scan chains                     8: 4,495, 9: 375              both odd, so both 
                                                               ``scan_out`` inverted
 ==============================  ============================  ============================
 
+The steps of the third run took the following times, with the fault
+campaign and other runs beside them.
+
+=======================================  ==========  =============================
+Step                                     Time        Command
+=======================================  ==========  =============================
+checksums, copy, load and edit list      1 min       ``make top-functional-eco``
+repair and legalization                  1 min
+global route                             0.2 min
+detailed route, fill, antenna check      51.5 min
+stage in all                             54.3 min
+extraction and flavour swaps             6 min       by their make commands
+fill, final report with IR drop, GDS     11.2 min    ``make top-functional-final``
+top's sign-off                           87 min      8 jobs, beside the campaign
+=======================================  ==========  =============================
+
 The fabric's INJECT_BIT flip-flops stand at x = 529.5 um and the core's copy
 at x = 537 to 538 um, in the checker's corner of the spine where the placer
 had put the control registers, so the crossing runs about 10 um and not the
