@@ -8,8 +8,7 @@ PYTHON         ?= python3
 SIGNOFF        ?= signoff
 export FLOW_HOME
 
-.PHONY: all test test-model test-model-eco stage-inputs bench-tile bench-top-released bench-top flow-tile
-.PHONY: early-tile early-top early-top-eco clean
+.PHONY: all test test-model stage-inputs bench-tile bench-top flow-tile early-tile early-top clean
 all: test
 
 # A stage runs only when the content of its inputs or settings has changed
@@ -40,23 +39,14 @@ include scripts/sync_orders.mk
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-# The reference model and its tests after the INJECT_BIT change
-test-model-eco: eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checker_races_model.py
-
 stage-inputs:
 	$(STAGE_INPUTS)
 
 bench-tile:
 	$(SIGNOFF) run signoff/mxu_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_mxu_tile_function
 
-# The released top's bench on its frozen RTL, then the changed top's with
-# coverage and mutants
-bench-top-released:
-	$(SIGNOFF) run signoff/ganymede_mxu.toml --only lock,design,bench --out build/signoff/ci_ganymede_mxu_released
-
-bench-top: eco-source
-	$(SIGNOFF) run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_ganymede_mxu_function
+bench-top:
+	$(SIGNOFF) run signoff/ganymede_mxu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_ganymede_mxu_function
 
 # Tile flow through placement, its floorplan check and the early sign-off
 flow-tile: tile-place tile-check
@@ -72,15 +62,7 @@ early-top: flow-tile
 	$(SIGNOFF) run signoff/ganymede_mxu.toml --early build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v \
 	    -D views=build/mxu_tile/abstract --out build/signoff/ci_ganymede_mxu_early
 
-# The changed RTL's synthesized netlist against the same views
-early-top-eco: flow-tile
-	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory eco-synth TOP_TILE_ABSTRACT=$(CURDIR)/build/mxu_tile/abstract
-	$(SIGNOFF) run $(ECO_SIGNOFF) --early $(ECO_SYNTH) -D views=build/mxu_tile/abstract \
-	    --out build/signoff/ci_ganymede_mxu_eco_early
-
-test: stage-inputs test-model test-model-eco bench-tile bench-top-released bench-top sync-orders early-tile early-top \
-      early-top-eco safety-short
+test: stage-inputs test-model bench-tile bench-top sync-orders early-tile early-top safety-short
 
 # -----------------------------------------------------------------------------
 # Whole sign-off: both levels to GDS, the command, then the project's checks
@@ -107,11 +89,8 @@ signoff-build: signoff-build-tile signoff-build-top
 signoff-build-tile:
 	$(MAKE) --no-print-directory tile-place tile-check tile-cts tile-grt tile-route tile-final tile-views
 
-# Release 1.3's top is rebuilt as it was released, shown equal to it, and
-# then changed by the functional ECO, whose result the views carry.
 signoff-build-top:
-	$(MAKE) --no-print-directory top-place top-check top-cts top-grt top-route top-eco top-final
-	$(MAKE) --no-print-directory eco-released eco-synth top-functional-eco top-functional-final top-views
+	$(MAKE) --no-print-directory top-place top-check top-cts top-grt top-route top-eco top-final top-views
 
 # The top's run reads the tile's (build/signoff/mxu_tile), so signoff-tile
 # goes first when these are run by hand.
@@ -125,7 +104,7 @@ signoff-tile:
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_TILE_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run $(ECO_SIGNOFF) -j 8
+	$(SIGNOFF) run signoff/ganymede_mxu.toml -j 8
 
 clean:
 	rm -rf build/*

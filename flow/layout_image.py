@@ -33,9 +33,6 @@ UNITS = {
         ("tap_", "tap register", 0xF781BF),
     ],
     "ganymede_mxu": [
-        ("eco_", "INJECT_BIT change", 0x00A0FF),
-        ("u_ahb_regs.inject_bit", "INJECT_BIT change", 0x00A0FF),
-        ("u_checker.inject_select", "INJECT_BIT change", 0x00A0FF),
         ("u_tile[", "tiles", 0x9ECAE1),
         ("u_checker.g_buffer[", "SRAMs", 0x636363),
         ("u_sequencer.", "sequencer and rank A", 0xE41A1C),

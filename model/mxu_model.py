@@ -150,6 +150,7 @@ class Checker:
     number: int = 0
     busy: list = field(default_factory=lambda: [None, None])
     armed: bool = False
+    armed_bit: int = 0
     checks: int = 0
     mismatches: int = 0
     skipped: int = 0
@@ -160,6 +161,7 @@ class Checker:
         self.number = 0
         self.busy = [None, None]
         self.armed = False
+        self.armed_bit = 0
 
     def apply(self, interval):
         self.interval = interval
@@ -184,8 +186,13 @@ class Checker:
         self.number += 1
         return sample
 
-    def inject(self):
-        self.armed = True
+    def inject(self, bit=0):
+        """INJECT with INJECT_BIT at bit; an arming on a compare's edge is called after that compare."""
+        if not 0 <= bit < 32:
+            raise ValueError("INJECT_BIT is 0 to 31")
+        if not self.armed:
+            self.armed = True
+            self.armed_bit = bit
 
     def clear(self):
         self.first_fault = None
@@ -194,7 +201,7 @@ class Checker:
         """Close a sample; returns True on a match."""
         replayed = to_unsigned32(replayed)
         if self.armed:
-            replayed ^= 1
+            replayed ^= 1 << self.armed_bit
             self.armed = False
         self.busy[sample.buffer] = None
         if to_unsigned32(drained) == replayed:

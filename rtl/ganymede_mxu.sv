@@ -199,6 +199,7 @@ module ganymede_mxu
 
   logic                 fabric_rst_n;
   logic                 inject_request;
+  logic [4:0]           inject_bit;
   logic                 inject_acknowledge;
   logic [3:0]           checks_gray;
   logic [3:0]           mismatches_gray;
@@ -246,6 +247,7 @@ module ganymede_mxu
     .res_valid          (res_valid),
     .res_data           (res_data),
     .inject_request     (inject_request),
+    .inject_bit         (inject_bit),
     .inject_acknowledge (inject_acknowledge),
     .checks_gray        (checks_gray),
     .mismatches_gray    (mismatches_gray),
@@ -287,6 +289,7 @@ module ganymede_mxu
     .staged_interval    (staged_interval),
     .apply_acknowledge  (apply_acknowledge),
     .inject_request     (inject_request),
+    .inject_bit         (inject_bit),
     .inject_acknowledge (inject_acknowledge),
     .checks_gray        (checks_gray),
     .mismatches_gray    (mismatches_gray),

@@ -30,6 +30,7 @@ module mxu_ahb_regs (
   input  logic        apply_acknowledge,
 
   output logic        inject_request,
+  output logic [4:0]  inject_bit,
   input  logic        inject_acknowledge,
 
   input  logic [3:0]  checks_gray,
@@ -56,6 +57,7 @@ module mxu_ahb_regs (
   localparam logic [3:0] CLEAR       = 4'h4;
   localparam logic [3:0] INJECT      = 4'h5;
   localparam logic [3:0] STATUS      = 4'h6;
+  localparam logic [3:0] INJECT_BIT  = 4'h7;
   localparam logic [3:0] CHECKS      = 4'h8;
   localparam logic [3:0] MISMATCHES  = 4'h9;
   localparam logic [3:0] SKIPPED     = 4'hA;
@@ -120,7 +122,7 @@ module mxu_ahb_regs (
 
     phase_write <= hwrite;
     phase_index <= haddr[5:2];
-    phase_legal <= (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (haddr[11:6] == 6'd0) && (haddr[5:2] != 4'h7);
+    phase_legal <= (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (haddr[11:6] == 6'd0);
   end
 
   // ===========================================================================
@@ -151,7 +153,8 @@ module mxu_ahb_regs (
   assign write_refused = read_only
                        | (staging & apply_pending)
                        | ((phase_index == APPLY) & (core_reset | apply_pending | config_invalid))
-                       | ((phase_index == INJECT) & (core_reset | inject_pending));
+                       | ((phase_index == INJECT) & (core_reset | inject_pending))
+                       | ((phase_index == INJECT_BIT) & inject_pending);
 
   assign error        = phase_active & (~phase_legal | (phase_write & write_refused));
   assign write_accept = phase_active & phase_write & ~error;
@@ -244,6 +247,16 @@ module mxu_ahb_regs (
       end else if (inject_synced) begin
         inject_request <= 1'b0;
       end
+    end
+  end
+
+  // The bit crosses as held data with the INJECT request, since writes are
+  // refused while the request or its acknowledge is high.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      inject_bit <= 5'd0;
+    end else if (write_accept && phase_index == INJECT_BIT) begin
+      inject_bit <= hwdata[4:0];
     end
   end
 
@@ -373,6 +386,7 @@ module mxu_ahb_regs (
       LOOP_LEN:    read_word = loop_len;
       INTERVAL:    read_word = interval;
       STATUS:      read_word = {26'd0, record_valid, fault, inject_pending, apply_pending, config_invalid, core_reset};
+      INJECT_BIT:  read_word = {27'd0, inject_bit};
       CHECKS:      read_word = count[0];
       MISMATCHES:  read_word = count[1];
       SKIPPED:     read_word = count[2];

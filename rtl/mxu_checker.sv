@@ -33,6 +33,7 @@ module mxu_checker
   input  logic [4*DRAIN_WIDTH-1:0]     res_data,
 
   input  logic                         inject_request,
+  input  logic [4:0]                   inject_bit,
   output logic                         inject_acknowledge,
 
   output logic [3:0]                   checks_gray,
@@ -561,11 +562,12 @@ module mxu_checker
   // ===========================================================================
 
   logic                 inject_armed;
+  logic [4:0]           inject_select;
   logic [ACC_WIDTH-1:0] replayed_final;
   logic                 match;
 
   assign compare        = replay_done & drained_valid[replay_buffer];
-  assign replayed_final = replayed ^ ACC_WIDTH'(inject_armed);
+  assign replayed_final = replayed ^ (ACC_WIDTH'(inject_armed) << inject_select);
   assign match          = replayed_final == drained[replay_buffer];
 
   // ===========================================================================
@@ -599,6 +601,14 @@ module mxu_checker
       inject_armed <= 1'b1;
     end else if (compare) begin
       inject_armed <= 1'b0;
+    end
+
+    // An arming on a compare's edge applies to the next compare, so it
+    // brings its own bit. A second arming before any compare keeps the bit.
+    if (!rst_n || !fabric_rst_n) begin
+      inject_select <= 5'd0;
+    end else if (inject_arm && (!inject_armed || compare)) begin
+      inject_select <= inject_bit;
     end
   end
 

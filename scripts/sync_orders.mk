@@ -4,7 +4,7 @@
 
 SYNC_ORDERS_WORK ?= build/sync_orders
 SYNC_ORDERS_JOBS ?= 4
-SYNC_ORDERS_DESIGN ?= $(ECO_DESIGN)
+SYNC_ORDERS_DESIGN ?= designs/ganymede_mxu.json
 
 .PHONY: sync-orders
 

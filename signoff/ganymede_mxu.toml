@@ -90,6 +90,11 @@ reason = "staging words, held while the APPLY request or its acknowledge is high
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_ahb_regs.inject_bit"]
+reason = "INJECT_BIT, held while the INJECT request or its acknowledge is high (writes get ERROR then); the core takes it on the arming that the synchronized request gives. hresetn clears it without the handshake, and the fabric reset then discards an arming that may have taken a mixed bit"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_checker.report_sample", "u_checker.report_lane", "u_checker.report_drained", "u_checker.report_replayed"]
 reason = "first-fault record, held while report_valid is high; the fabric loads it when the synchronized valid rises"
 
@@ -201,3 +206,29 @@ name    = "one_edge_more"
 patch   = "tests/cases/faults/one_edge_more.patch"
 command = "make sync-orders"
 says    = "report first, CLEAR with the count: STATUS.RECORD_VALID 1, expected 0"
+
+# INJECT_BIT
+[[fault]]
+name  = "inject_bit_ignored"
+patch = "tests/cases/faults/inject_bit_ignored.patch"
+fails = "bench:run/test=inject,seed=9"
+
+[[fault]]
+name  = "inject_bit_on_compare"
+patch = "tests/cases/faults/inject_bit_on_compare.patch"
+fails = "bench:run/test=checker_races,seed=12"
+
+[[fault]]
+name  = "inject_bit_at_compare"
+patch = "tests/cases/faults/inject_bit_at_compare.patch"
+fails = "bench:run/test=inject,seed=9"
+
+[[fault]]
+name  = "inject_bit_while_pending"
+patch = "tests/cases/faults/inject_bit_while_pending.patch"
+fails = "bench:run/test=inject,seed=9"
+
+[[fault]]
+name  = "inject_bit_after_hresetn"
+patch = "tests/cases/faults/inject_bit_after_hresetn.patch"
+fails = "bench:run/test=fabric_reset,seed=6"

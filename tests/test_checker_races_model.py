@@ -25,3 +25,16 @@ def test_skipped_pair_is_taken_by_the_next_capture():
         following = next(later for later in rows[index + 1:]
                          if int(later[0], 16) == checker_races_model.CAPTURE)
         assert following[2:5] == row[2:5]
+
+
+def test_arming_on_a_compare_brings_its_own_bit():
+    rows = [[int(word, 16) for word in line.split()]
+            for line in checker_races_model.render().splitlines() if not line.startswith("//")]
+    compares = [row for row in rows if row[0] == checker_races_model.COMPARE
+                and row[1] == checker_races_model.INJECT_ON_COMPARE]
+    earlier = compares[2 * len(checker_races_model.AIMED_BITS):]
+    for index, bit in enumerate(checker_races_model.AIMED_BITS):
+        first, following = earlier[2 * index], earlier[2 * index + 1]
+        held = 1 << checker_races_model.EARLIER_BIT
+        assert first[6:] == [held, held, held]
+        assert following[6:] == [1 << bit, 1 << bit, 0]

@@ -5,6 +5,8 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import mxu_model as mxu  # noqa: E402
@@ -210,6 +212,55 @@ def test_inject_inverts_bit_zero_once():
     second = checker.start_loop()
     assert checker.compare(second, -3, -3)
     assert (checker.checks, checker.mismatches) == (1, 1)
+
+
+def test_inject_walks_every_bit():
+    checker = mxu.Checker(interval=1)
+    for bit in range(32):
+        checker.clear()
+        checker.inject(bit)
+        assert not checker.compare(checker.start_loop(), 0x1234_5678, 0x1234_5678)
+        drained, replayed = checker.first_fault[3:]
+        assert drained ^ replayed == 1 << bit
+    assert (checker.checks, checker.mismatches) == (0, 32)
+
+
+def test_second_inject_keeps_the_armed_bit():
+    checker = mxu.Checker(interval=1)
+    checker.inject(3)
+    checker.inject(7)
+    assert not checker.compare(checker.start_loop(), 0, 0)
+    assert checker.first_fault[4] == 1 << 3
+    assert checker.compare(checker.start_loop(), 0, 0)
+
+
+def test_inject_on_a_compare_brings_its_own_bit():
+    checker = mxu.Checker(interval=1)
+    checker.inject(3)
+    first = checker.start_loop()
+    second = checker.start_loop()
+    checker.compare(first, 0, 0)
+    checker.inject(7)
+    checker.clear()
+    assert not checker.compare(second, 0, 0)
+    assert checker.first_fault[4] == 1 << 7
+
+
+def test_core_reset_discards_the_armed_bit():
+    checker = mxu.Checker(interval=1)
+    checker.inject(9)
+    checker.core_reset()
+    assert checker.compare(checker.start_loop(), 0, 0)
+    checker.inject(20)
+    assert not checker.compare(checker.start_loop(), 0, 0)
+    assert checker.first_fault[4] == 1 << 20
+
+
+def test_inject_bit_range():
+    checker = mxu.Checker()
+    for bit in (-1, 32):
+        with pytest.raises(ValueError):
+            checker.inject(bit)
 
 
 def test_first_fault_record_holds_until_clear():

@@ -24,7 +24,7 @@ def test_project_lists_pass():
     result = run_check()
     assert result.returncode == 0, result.stdout + result.stderr
     assert "every file that the hooks read is listed" in result.stdout
-    assert "over 17 stages of 2 levels" in result.stdout
+    assert "over 13 stages of 2 levels" in result.stdout
 
 
 # Each case takes one entry out of the project's own list: a hook, a file

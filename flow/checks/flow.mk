@@ -5,7 +5,6 @@
 CHECKS_OUT      := build/checks
 CHECKS_THREADS  ?= 4
 
-# The top's final files are those of its ECO variant, the released product.
 TILE_FINAL       = build/mxu_tile/results/asap7/mxu_tile/base/6_final
 TOP_FINAL        = build/ganymede_mxu/results/asap7/ganymede_mxu/$(TOP_PRODUCT_VARIANT)/6_final
 

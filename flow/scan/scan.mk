@@ -39,11 +39,11 @@ scan-shift-top:
 # Four-state reset
 # =============================================================================
 
-# The product's RTL by default. FOUR_STATE_NETLIST takes the top's synthesized netlist,
+# The RTL by default. FOUR_STATE_NETLIST takes the top's synthesized netlist,
 # whose black-box tiles are then simulated from RTL.
 FOUR_STATE_NETLIST ?=
-FOUR_STATE_DESIGN  ?= $(ECO_DESIGN)
+FOUR_STATE_DESIGN  ?= designs/ganymede_mxu.json
 
-four-state: eco-source
+four-state:
 	$(PYTHON) scripts/four_state_sim.py --work $(SCAN_WORK)/four_state --design $(FOUR_STATE_DESIGN) \
 	    $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))

@@ -6,7 +6,6 @@
 import argparse
 import csv
 import json
-import os
 import random
 import re
 import shutil
@@ -21,9 +20,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 import scan_shift_sim  # noqa: E402
 
-# The RTL of the block whose netlists are simulated: the changed copy that
-# make builds for the product (SAFETY_RTL), else the checkout's own.
-RTL = Path(os.environ.get("SAFETY_RTL", ROOT / "rtl"))
+RTL = ROOT / "rtl"
 TB = ROOT / "tb"
 BENCH = TB / "safety" / "safety_tb.sv"
 PACKAGE = TB / "safety" / "safety_fault_pkg.sv"

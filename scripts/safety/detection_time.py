@@ -5,7 +5,6 @@
 
 import argparse
 import json
-import os
 import re
 import subprocess
 import sys
@@ -54,7 +53,7 @@ def run(command, timeout, tool, cwd, log):
 def build_and_run(args):
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / os.environ.get("SAFETY_DESIGN", "designs/ganymede_mxu.json")).read_text())
+    design = json.loads((ROOT / "designs" / "ganymede_mxu.json").read_text())
     sources = [ROOT / name for name in design["files"] + SRAM_MODELS]
 
     # The RTL's one kit cell is its clock gate, modelled as in the scan simulation

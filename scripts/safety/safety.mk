@@ -20,7 +20,7 @@ SAFETY_WRONG_BIT   ?= tests/cases/safety/bench_walk_wrong_bit.patch
 SAFETY_TILE_FINAL  ?= $(SAFETY_BUILD)/mxu_tile/results/asap7/mxu_tile/base/6_final.v
 SAFETY_TOP_FINAL   ?= $(SAFETY_BUILD)/ganymede_mxu/results/asap7/ganymede_mxu/$(TOP_PRODUCT_VARIANT)/6_final.v
 SAFETY_TILE_PLACED ?= build/mxu_tile/results/asap7/mxu_tile/base/3_place.odb
-SAFETY_TOP_SYNTH   ?= $(ECO_SYNTH)
+SAFETY_TOP_SYNTH   ?= build/ganymede_mxu/results/asap7/ganymede_mxu/base/1_2_yosys.v
 
 # A finished campaign, whose top faults a campaign on a changed top carries
 # over by id, and whose tile results it takes when the tile netlist equals
@@ -30,11 +30,9 @@ SAFETY_EARLIER_TILE ?=
 SAFETY_RERUN        ?= latent_unrevealed
 SAFETY_MODEL_SITES  ?= 2000
 
-# The models read the product's RTL and design, the changed copy of make
-# eco-source.
 SAFETY_SITES        = $(PYTHON) scripts/safety/fault_sites.py
-SAFETY_CAMPAIGN     = SAFETY_RTL=$(abspath $(ECO_SOURCE))/rtl $(PYTHON) scripts/safety/campaign.py
-SAFETY_DETECTION    = SAFETY_DESIGN=$(ECO_DESIGN) $(PYTHON) scripts/safety/detection_time.py
+SAFETY_CAMPAIGN     = $(PYTHON) scripts/safety/campaign.py
+SAFETY_DETECTION    = $(PYTHON) scripts/safety/detection_time.py
 
 .PHONY: safety-campaign safety-pilot safety-recheck safety-short safety-short-held-low safety-short-held-bit \
         safety-short-two-bits safety-short-wrong-bit safety-run safety-top safety-top-run safety-rerun
