@@ -45,6 +45,27 @@ module ganymede_mxu
   assign scan_out[9:8] = '0;
 
   // ===========================================================================
+  // Fabric reset
+  // ===========================================================================
+
+  logic fabric_rst_n;
+
+  // The fabric reset crosses from an hclk flop, because the port's input
+  // delay alone would use up the crossing's one-period bound.
+  logic fabric_reset_hold;
+
+  always_ff @(posedge hclk) begin
+    fabric_reset_hold <= hresetn;
+  end
+
+  mxu_sync u_fabric_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_reset_hold),
+    .q     (fabric_rst_n)
+  );
+
+  // ===========================================================================
   // Sequencer
   // ===========================================================================
 
@@ -88,6 +109,7 @@ module ganymede_mxu
   mxu_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .fabric_rst_n      (fabric_rst_n),
     .scan_en           (scan_en),
     .feat_valid        (feat_valid),
     .feat_data         (feat_data),
@@ -197,7 +219,6 @@ module ganymede_mxu
   // Checker
   // ===========================================================================
 
-  logic                 fabric_rst_n;
   logic                 inject_request;
   logic [4:0]           inject_bit;
   logic                 inject_acknowledge;
@@ -211,21 +232,6 @@ module ganymede_mxu
   logic [2:0]           report_lane;
   logic [ACC_WIDTH-1:0] report_drained;
   logic [ACC_WIDTH-1:0] report_replayed;
-
-  // The fabric reset crosses from an hclk flop, because the port's input
-  // delay alone would use up the crossing's one-period bound.
-  logic fabric_reset_hold;
-
-  always_ff @(posedge hclk) begin
-    fabric_reset_hold <= hresetn;
-  end
-
-  mxu_sync u_fabric_reset_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (fabric_reset_hold),
-    .q     (fabric_rst_n)
-  );
 
   mxu_checker u_checker (
     .clk                (clk),

@@ -10,6 +10,7 @@ module mxu_sequencer
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         fabric_rst_n,
   input  logic                         scan_en,
 
   input  logic                         feat_valid,
@@ -113,20 +114,33 @@ module mxu_sequencer
   logic       commit;
 
   assign copy_load = request & ~copy_held & ~apply_acknowledge;
-  assign commit    = copy_held & request & (copy_settle == 2'd0) & boundary;
+  assign commit    = copy_held & (request | apply_acknowledge) & port_rst_n & (copy_settle == 2'd0) & boundary;
 
-  // A request that falls before the commit aborts the copy, so a fabric reset
-  // in the middle of an APPLY never commits half-written staging values.
+  // The handshake and the copy follow the fabric reset alone, so a core reset
+  // neither ends an APPLY nor loses its copy. A request that falls before the
+  // first commit aborts the copy, so a fabric reset in the middle of an APPLY
+  // never commits half-written staging values.
+  //
+  // A core reset empties the shadow, so a copy whose acknowledge is already
+  // high is held for a second commit after the reset, and the acknowledge
+  // stays high until then. The settle restarts at 3 in reset, which keeps
+  // loops whose first beat is in the four cycles from the release on the
+  // reset configuration.
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!fabric_rst_n) begin
       copy_held         <= 1'b0;
       copy_settle       <= 2'd0;
       apply_acknowledge <= 1'b0;
     end else begin
       if (copy_load) begin
         copy_held   <= 1'b1;
-        copy_settle <= 2'd2;
-      end else if (!request || commit) begin
+        copy_settle <= port_rst_n ? 2'd2 : 2'd3;
+      end else if (!request && !apply_acknowledge) begin
+        copy_held <= 1'b0;
+      end else if (!port_rst_n) begin
+        copy_held   <= copy_held | apply_acknowledge;
+        copy_settle <= 2'd3;
+      end else if (commit) begin
         copy_held <= 1'b0;
       end else if (copy_settle != 2'd0) begin
         copy_settle <= copy_settle - 2'd1;
@@ -134,7 +148,7 @@ module mxu_sequencer
 
       if (commit) begin
         apply_acknowledge <= 1'b1;
-      end else if (!request) begin
+      end else if (!request && !copy_held) begin
         apply_acknowledge <= 1'b0;
       end
     end
@@ -150,7 +164,7 @@ module mxu_sequencer
 
   mxu_clock_gate copy_gate (
     .clk         (clk),
-    .enable      (copy_load | ~port_rst_n),
+    .enable      (copy_load | ~fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -158,7 +172,7 @@ module mxu_sequencer
   // Constants are loaded in reset, so the staging words are only ever sampled
   // behind the synchronized request.
   always_ff @(posedge copy_clk) begin
-    if (!port_rst_n) begin
+    if (!fabric_rst_n) begin
       copy_base      <= 5'd0;
       copy_stride2   <= 1'b0;
       copy_dilation2 <= 1'b0;
