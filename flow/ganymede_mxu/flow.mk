@@ -30,7 +30,7 @@ TOP_VALUES          = $(TOP_NUM_CORES) $(TOP_DONT_USE) $(FLOW_HOME)
 TOP_FLOW            = $(CURDIR)/flow/ganymede_mxu
 TOP_TILE_TIMING     = $(addprefix $(TOP_TILE_ABSTRACT)/mxu_tile_, slow.lib typ.lib fast.lib)
 TOP_SETTINGS        = $(TOP_FLOW)/config.mk $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/wire_rc.tcl \
-                      constraints/ganymede_mxu.func.sdc constraints/ganymede_mxu.shift.sdc $(TOP_TILE_TIMING)
+                      constraints/ganymede_mxu.func.sdc $(TOP_TILE_TIMING)
 
 TOP_PLACE_INPUTS    = $(TOP_SETTINGS) $(wildcard rtl/*.sv) $(TOP_TILE_ABSTRACT)/mxu_tile.lef \
                       $(addprefix $(TOP_FLOW)/, die_area.tcl geometry.tcl pin_placement.tcl macro_placement.tcl \
@@ -44,13 +44,13 @@ TOP_CTS_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/
 TOP_GRT_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl
 TOP_ROUTE_INPUTS    = $(TOP_SETTINGS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 TOP_ROUTE_RESULTS   = $(TOP_R)/5_2_* $(TOP_R)/5_3_* $(TOP_R)/5_route.*
-TOP_ECO_INPUTS      = $(TOP_SETTINGS) $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc \
+TOP_ECO_INPUTS      = $(TOP_SETTINGS) constraints/ganymede_mxu.shift.sdc $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc \
                       $(addprefix $(TOP_FLOW)/, eco.tcl eco_extract.tcl eco_vt.tcl eco_check.tcl clock_rebalance.tcl) \
                       $(addprefix $(TILE_RESULTS)/6_final., odb spef) constraints/mxu_tile.func.sdc scripts/clock_report.tcl
 TOP_FINISH_INPUTS   = $(TOP_SETTINGS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
                       $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/ir_drop.tcl signoff/ganymede_mxu.bumps.toml \
                       $(TOP_TILE_ABSTRACT)/mxu_tile.lef $(TOP_TILE_ABSTRACT)/mxu_tile.gds
-TOP_VIEWS_INPUTS    = $(TOP_SETTINGS) $(addprefix $(TOP_PRODUCT)/6_final., odb spef gds v) \
+TOP_VIEWS_INPUTS    = $(TOP_SETTINGS) constraints/ganymede_mxu.shift.sdc $(addprefix $(TOP_PRODUCT)/6_final., odb spef gds v) \
                       $(TOP_FLOW)/abstract.tcl flow/view_input_limit.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-run top-eco-route top-eco-finish

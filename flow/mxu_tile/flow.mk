@@ -28,7 +28,8 @@ TILE_L             := logs/asap7/mxu_tile/base
 TILE_VALUES         = $(TILE_CORES) $(TILE_DONT_USE) $(FLOW_HOME)
 TILE_SETTINGS       = flow/mxu_tile/config.mk constraints/mxu_tile.func.sdc constraints/mxu_tile.shift.sdc
 
-TILE_PLACE_INPUTS   = $(TILE_SETTINGS) $(wildcard rtl/*.sv) flow/mxu_tile/pins.tcl flow/mxu_tile/pdn.tcl \
+TILE_RTL            = $(addprefix rtl/, mxu_pkg.sv mxu_clock_gate.sv mxu_window.sv mxu_lane.sv mxu_tile.sv)
+TILE_PLACE_INPUTS   = $(TILE_SETTINGS) $(TILE_RTL) flow/mxu_tile/pins.tcl flow/mxu_tile/pdn.tcl \
                       flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl flow/scan/mxu_tile.tcl
 TILE_PLACE_RESULTS  = $(TILE_R)/1_* $(TILE_R)/2_* $(TILE_R)/3_* $(TILE_R)/clock_period.txt \
                       $(TILE_R)/mem*.json $(TILE_R)/scan_chains.txt
