@@ -115,10 +115,8 @@ set_input_delay  {*}$fabric -min    0  [get_ports scan_in[9]]
 set_output_delay {*}$fabric -max 1250  [get_ports scan_out[9]]
 set_output_delay {*}$fabric -min    0  [get_ports scan_out[9]]
 
-# The scan enable holds still in functional operation and reaches flops and
-# clock gates of both domains. It is timed against clk alone, so the crossing
-# bound covers its hclk endpoints, because an hclk budget of 1250 ps would not
-# fit under the 943.4 ps bound at its clk endpoints.
+# The scan enable's budget against clk, which the case analysis below leaves
+# untimed in this mode.
 set_input_delay {*}$core -max 471.7 [get_ports scan_en]
 set_input_delay {*}$core -min   0   [get_ports scan_en]
 
@@ -126,8 +124,8 @@ set_input_delay {*}$core -min   0   [get_ports scan_en]
 # its D input and every clock gate follows its enable. The enable reaches
 # 30,610 flops across the die and never switches in this mode, so it is held
 # here rather than timed at the core period (the first whole sign-off run
-# read -1.96 ns on it). Shift times it at the tester's period with the enable
-# high. The flow's own SDC frees it again, so that its hold is repaired.
+# read -1.96 ns on it). Shift times it as data at the tester's period, against
+# both clocks. The flow's own SDC frees it again, so that its hold is repaired.
 set_case_analysis 0 [get_ports scan_en]
 
 # With the enable low no flop takes its scan input, so the scan inputs are

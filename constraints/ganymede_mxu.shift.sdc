@@ -25,14 +25,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # =============================================================================
-# Mode
-# =============================================================================
-
-# Shift holds the scan enable high, so every flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
-# =============================================================================
 # Drivers, loads and derates
 # =============================================================================
 
@@ -53,21 +45,27 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Crossings between clk and hclk
 # =============================================================================
 
+# The bounds start at the registers. The tester drives both clocks in phase
+# at its period, so the scan enable, a clk port, is timed at that period
+# against the hclk flops and clock gates that it reaches, with setup and hold.
+
 # Fabric to core: configuration words are held while their four-phase request
 # is synchronized, and every single bit passes two flops, so the path needs
 # only a latency bound of one clk period.
-set_max_delay 943.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 
-# Fabric to core: the two clocks are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Fabric to core: the two clocks are asynchronous in operation, so no hold
+# relation exists.
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 
 # Core to fabric: Gray event counts and the held first-fault record cross
 # through two-flop synchronizers, so the path needs only a latency bound of
 # one clk period.
-set_max_delay 943.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 
-# Core to fabric: the two clocks are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Core to fabric: the two clocks are asynchronous in operation, so no hold
+# relation exists.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 
 # =============================================================================
 # Port budgets
@@ -77,7 +75,8 @@ source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Core ports
+# Core ports. The scan enable is timed as data here, into every scan flop,
+# clock gate and tile of both domains.
 set core_inputs  [get_ports {rst_n feat_valid feat_data[*] wgt_valid wgt_data[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_outputs [get_ports {res_valid res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
