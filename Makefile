@@ -100,11 +100,15 @@ signoff-checks: signoff-top scan-shift-tile scan-shift-top four-state flat-timin
 
 SIGNOFF_TILE_JOBS ?= 8
 
+# A new layout moves the figures that the record check holds to
+# runs/signoff.csv, so its first run records them (SIGNOFF_RECORD=1).
+SIGNOFF_RECORD    ?=
+
 signoff-tile:
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_TILE_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/ganymede_mxu.toml -j 8
+	$(SIGNOFF) run signoff/ganymede_mxu.toml -j 8 $(if $(SIGNOFF_RECORD),--record)
 
 clean:
 	rm -rf build/*
