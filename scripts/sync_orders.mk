@@ -9,5 +9,5 @@ SYNC_ORDERS_DESIGN ?= designs/ganymede_mxu.json
 .PHONY: sync-orders
 
 # The work folder is relative, so that a copy of the project builds in its own.
-sync-orders: eco-source
+sync-orders:
 	$(PYTHON) scripts/sync_orders.py --work $(SYNC_ORDERS_WORK) --design $(SYNC_ORDERS_DESIGN) --jobs $(SYNC_ORDERS_JOBS)

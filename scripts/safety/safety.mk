@@ -14,9 +14,6 @@ SAFETY_HELD_BIT    ?= 5
 SAFETY_TWO_BITS    ?= tests/cases/safety/bench_forced_two_bits.patch
 SAFETY_WRONG_BIT   ?= tests/cases/safety/bench_walk_wrong_bit.patch
 
-# The top is the product's, after the INJECT_BIT change: its final netlist,
-# and in CI the changed RTL's synthesized netlist (make eco-synth), since
-# the closing walk writes INJECT_BIT.
 SAFETY_TILE_FINAL  ?= $(SAFETY_BUILD)/mxu_tile/results/asap7/mxu_tile/base/6_final.v
 SAFETY_TOP_FINAL   ?= $(SAFETY_BUILD)/ganymede_mxu/results/asap7/ganymede_mxu/$(TOP_PRODUCT_VARIANT)/6_final.v
 SAFETY_TILE_PLACED ?= build/mxu_tile/results/asap7/mxu_tile/base/3_place.odb
