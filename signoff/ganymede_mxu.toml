@@ -232,3 +232,9 @@ fails = "bench:run/test=inject,seed=9"
 name  = "inject_bit_after_hresetn"
 patch = "tests/cases/faults/inject_bit_after_hresetn.patch"
 fails = "bench:run/test=fabric_reset,seed=6"
+
+# APPLY at a core reset
+[[fault]]
+name  = "apply_lost_in_core_reset"
+patch = "tests/cases/faults/apply_lost_in_core_reset.patch"
+fails = "bench:run/test=core_reset,seed=5"
