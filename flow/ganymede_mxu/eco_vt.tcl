@@ -101,16 +101,14 @@ foreach round {1 2 3} {
 puts "eco_vt: $swapped cells swapped"
 
 # =============================================================================
-# Swaps on hold paths under the floor
+# Later capture clock for the setup misses left
 # =============================================================================
 
-# The routed repair keeps a 10 ps hold margin on endpoints whose nets it does
-# not change, and the route from guides then moved some of them by up to
-# 11 ps (run 016). A cell on such a path takes its slower flavour where the
-# setup slack through it stays above the floor. The capture register keeps
-# its own flavour, since that sets its hold time.
-set setup_floor 10
-
+# A miss whose data path is all LVT has no faster flavour to take. Its
+# capture register then takes its clock later: one buffer of its own branch,
+# from the leaf up to the clock gate, takes the slower flavour. The swap is
+# kept only where the worst setup slack of the whole design rises and the
+# worst hold slack stays above the floor or does not fall.
 proc slower_twin {master} {
   if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]
       || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
@@ -120,6 +118,79 @@ proc slower_twin {master} {
   }
   return ""
 }
+
+proc worst_slack {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+proc capture_buffers {register} {
+  set found {}
+  set pin [get_pins -of_objects $register -filter "name == CLK"]
+  while {$pin ne ""} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend found $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $found
+}
+
+set delayed 0
+foreach round {1 2 3 4} {
+  set path [lindex [find_timing_paths -path_delay max -slack_max 0 -sort_by_slack] 0]
+  if {$path eq ""} {
+    break
+  }
+  set endpoint [get_property $path endpoint]
+  if {[$endpoint is_top_level_port]} {
+    break
+  }
+
+  set changed 0
+  foreach cell [capture_buffers [get_cells -of_objects $endpoint]] {
+    set master [get_property $cell ref_name]
+    set twin [slower_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    set setup_before [worst_slack max]
+    set hold_before  [worst_slack min]
+    replace_cell [get_full_name $cell] $twin
+    set setup_after [worst_slack max]
+    set hold_after  [worst_slack min]
+    if {$setup_after <= $setup_before || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+      replace_cell [get_full_name $cell] $master
+      continue
+    }
+    puts [format "eco_vt: %s %s to %s for %s, setup %.2f to %.2f ps" [get_full_name $cell] $master $twin \
+            [get_full_name $endpoint] $setup_before $setup_after]
+    incr changed
+    break
+  }
+  incr delayed $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco_vt: $delayed capture clock buffers slowed"
+
+# =============================================================================
+# Swaps on hold paths under the floor
+# =============================================================================
+
+# The routed repair keeps a 10 ps hold margin on endpoints whose nets it does
+# not change, and the route from guides then moved some of them by up to
+# 11 ps (run 016). A cell on such a path takes its slower flavour where the
+# setup slack through it stays above the floor. The capture register keeps
+# its own flavour, since that sets its hold time.
+set setup_floor 10
 
 proc setup_through {name} {
   set worst 1e9
