@@ -20,7 +20,11 @@ review of a compact outline, which was withdrawn, and rows 80 to 85 the review o
 the checker's fault campaign (sections 5.6 and 5.7). Rows 86 to 90 are the review
 of the INJECT bit select and its functional ECO (sections 5.4, 5.6 and 12.6), and
 rows 91 to 95 a second review of that change, made on the changed
-specification, interface, RTL change and edit list. Each reviewer had only the
+specification, interface, RTL change and edit list. Rows 96 and 97 are faults
+found after that change, in the APPLY handshake at a core reset and in the
+timing of the scan enable, and rows 98 to 103 the review of their fixes
+(sections 6.2 to 6.4), made on the changed RTL, shift constraints and
+documents. Each reviewer had only the
 statement of work and the changed plan or documents. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
@@ -775,3 +779,78 @@ unless a level is given.
        section 12.2 names the new cases, and section 5.7 gives the
        campaign of run 029 on the changed netlist.
      - runs 028 and 029
+   * - 96
+     - A core reset on or after an APPLY's commit, with its request still
+       high, cleared the acknowledge and the shadow. The fabric had already
+       seen the acknowledge and dropped the request, so no commit followed,
+       and the loops after the reset ran 64 beats with PATTERN 0 and
+       INTERVAL 8 (``rst_n`` from ``c + 7``, every trial).
+     - serious
+     - The copy and the core's side of the handshake follow the fabric
+       reset. A core reset restarts the settle and holds the commit, a copy
+       already committed is committed again after the reset, and the
+       acknowledge is held until then (Specification, section 6.3).
+     - ``core_reset`` (``rst_n`` at each edge of the handshake), fault
+       ``apply_lost_in_core_reset``
+   * - 97
+     - The functional constraints held ``scan_en`` at 0 and the shift
+       constraints at 1, so no path from it to a scan flip-flop, a clock
+       gate or a tile was timed in any sign-off mode.
+     - serious
+     - Shift times it as data, with its 3 ns budget against ``clk`` at both
+       corners. The crossing bounds start at the registers, so its ``hclk``
+       endpoints are timed at the tester period against the ``clk`` edge.
+     - run 031 (slack in shift)
+   * - 98
+     - No run of the bench caught the fault of row 96 when planted again,
+       and the run that the interface named did not exist. The bench
+       already has the twelve runs that sign-off allows.
+     - serious
+     - The sweep is part of ``core_reset``, and the fault is listed in the
+       sign-off configuration.
+     - ``core_reset``, faults PASS
+   * - 99
+     - The specification said that every copy committed before a core reset
+       is committed again. Where the request has already fallen and the
+       acknowledge falls on the reset's first edge, the copy is dropped,
+       as the interface's free window allows.
+     - lesser
+     - Section 6.3 states the rule by the request, as the interface does.
+       The RTL comment above the handshake keeps the shorter wording until
+       the RTL next changes (Integration Notes, section 12.2).
+     - ``core_reset``
+   * - 100
+     - The in-phase shift clocks that the new constraints assume were
+       contradicted by the specification (asynchronous in both modes) and
+       the integration notes (the parent does not time them against each
+       other).
+     - lesser
+     - Both state that the clocks are asynchronous in func and in phase in
+       shift, and the integration notes give the tolerance from the sign-off
+       slack.
+     - run 031
+   * - 101
+     - The flow's SDC keeps the functional constraints' clock-wide false
+       hold from ``clk`` to ``hclk``, so the flow neither sees nor repairs
+       the hold of ``scan_en`` at the ``hclk`` endpoints that sign-off now
+       checks.
+     - lesser
+     - Sign-off judges it. The flow's SDC and its comment follow at the next
+       change of the layout (Integration Notes, section 12.2).
+     - run 031 (hold in shift)
+   * - 102
+     - A comment of the functional SDC still says that shift times the scan
+       inputs with the enable high, and the shift SDC gives the hold
+       exceptions the reason of asynchronous clocks in a mode where they
+       are in phase.
+     - lesser
+     - Listed in the Integration Notes, section 12.2, and corrected at the
+       next change of those files, which are inputs of the layout's stages.
+     - none
+   * - 103
+     - A fabric reset while an APPLY waits for its commit after a core reset
+       aborts the copy, and the core keeps the reset configuration, which
+       the interface's rule did not allow for.
+     - lesser
+     - Interface, sections 10.1 and 10.3, state that outcome.
+     - none

@@ -17,22 +17,19 @@ ganymede-mxu Specification.
 
 Each figure in these notes is marked with its run. Release 1.3 was built and
 signed off by run 026, one uninterrupted ``make signoff`` of commit c3953ab
-from a clean checkout with an empty build folder, which gave SIGNOFF PASS at
-both levels with every project check passing. Its layout equals that of
-releases 1.2 (run 023) and 1.1 (run 021) byte for byte. Figures marked with an
+from a clean checkout with an empty build folder. Figures marked with an
 earlier run come from a build whose layout of that level was the same or
 whose figure has not been measured again, as each table states.
 
 The block after release 1.3 adds INJECT_BIT, the register that selects the
-bit that INJECT inverts (ganymede-mxu Interface, section 7.5). It enters
-release 1.3's routed top by a functional ECO (run 028): the make chain
-rebuilds release 1.3, checks its final databases against the released
-checksums, and applies an edit list to the top. The released cells keep
-their places, and the pins, pin order and outline stay. The tile does not
-change. The top's figures marked 028 come from that layout, which was made
-by the chain's stages on run 026's databases and signed off in parts. One
-uninterrupted ``make signoff`` of the change from a clean checkout has not
-run yet, so the change is not released.
+bit that INJECT inverts (ganymede-mxu Interface, section 7.5), keeps an APPLY
+across a core reset (ganymede-mxu Interface, section 10.1), and times
+``scan_en`` in shift. Run 031
+built both levels anew from one uninterrupted ``make signoff`` of commit
+afb3c69 from a clean checkout. The tile's database equals release 1.3's. The
+top's sign-off missed setup by 1.77 ps at one endpoint and passed every other
+check (section 12.2), so the block after release 1.3 is not signed off and
+not released. The top's figures marked 031 come from that layout.
 
 2 Hand-off views
 ----------------
@@ -89,9 +86,6 @@ Note the following limits of the views:
 
 The tile's views are needed only to rebuild the top.
 
-After the INJECT_BIT change the top's views are written from the changed
-layout (the flow variant ``inject_bit``), and the tile's are those of its
-unchanged database, whose checksum shows it.
 
 3 Placement and keep-outs
 -------------------------
@@ -140,9 +134,13 @@ for its supply.
 5 Clocks
 --------
 
-The parent delivers the two clocks below. They are asynchronous to each other,
-and the parent does not time them against each other, because every crossing
-inside the block is synchronized and bounded.
+The parent delivers the two clocks below. In functional mode they are
+asynchronous to each other, and the parent does not time them against each
+other, because every crossing inside the block is synchronized and bounded. In
+shift both must come from the tester in phase, because ``scan_en`` is timed
+against the ``clk`` edge at the ``hclk`` flip-flops and clock gates too. The
+``hclk`` edge may come up to 233 ps after the ``clk`` edge or 4.8 ns before it,
+the hold and setup slack of ``scan_en`` at those endpoints (run 031).
 
 ========  ==================  ===============  =========================
 Port      Functional          Shift            Entry
@@ -195,10 +193,11 @@ Ports                                   Clock   Mode   Budget
 AHB inputs and ``hresetn``              hclk    func   input delay 1.25 ns
 ``hrdata``, ``hreadyout``, ``hresp``    hclk    func   output delay 1.25 ns
 ``fault``                               hclk    func   output delay 1.38 ns
-``scan_out[7:0]``                       clk     func   output delay 471.7 ps (50%)
-``scan_out[8]``                         hclk    func   output delay 1.25 ns (50%)
+``scan_out[8:0]``                       clk     func   output delay 471.7 ps (50%)
+``scan_out[9]``                         hclk    func   output delay 1.25 ns (50%)
 ``scan_en``, ``scan_in``                both    func   held at 0, not timed
-all ports                               both    shift  3 ns of the 10 ns period
+``scan_en``                             clk     shift  input delay 3 ns, into both domains
+all other ports                         both    shift  3 ns of the 10 ns period
 ======================================  ======  =====  ==========================
 
 Feature and weight beats reach the tiles' tap registers five ``clk`` edges after
@@ -282,10 +281,12 @@ parent's software takes after each are in section 10.
 ------
 
 The block has full scan with ten chains. ``scan_en`` at 1 selects shift mode, in
-which the tester runs both clocks at 100 MHz. In functional mode ``scan_en`` and
+which the tester runs both clocks at 100 MHz and in phase, since the shift
+constraints time ``scan_en`` against the ``clk`` edge at the flip-flops and clock
+gates of both domains. In functional mode ``scan_en`` and
 ``scan_in`` must be held at 0; the functional constraints hold them there and do
 not time them at the core period. The chains are listed below, with the lengths
-of run 028.
+of run 031.
 
 ======  ======  ===================  =================================================
 Chain   Clock   Pins                 Contents
@@ -431,8 +432,10 @@ MISMATCHES, then writes CLEAR and reads MISMATCHES again. A count that grew arou
 the CLEAR means a mismatch whose record may be missing.
 
 After ``rst_n`` alone, the block runs with the reset configuration (PATTERN 0,
-LOOP_LEN 64, INTERVAL 8). The staging registers keep their values, so software
-waits for CORE_RESET to be 0 and writes APPLY again. After ``hresetn`` alone, the
+LOOP_LEN 64, INTERVAL 8), or with an APPLY that was pending at the reset
+(ganymede-mxu Interface, section 10.1). The staging registers keep their
+values, so software waits for CORE_RESET and APPLY_PENDING to be 0 and writes
+APPLY again. After ``hresetn`` alone, the
 core keeps its configuration but software cannot see whether an APPLY in flight
 was committed, and the counters restart at 0. Software repeats steps 3 and 4.
 
@@ -567,15 +570,16 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 026, one uninterrupted ``make signoff`` from a
-clean checkout of c3953ab, release 1.3, whose layout equals releases 1.2 and
-1.1) ended SIGNOFF PASS, with 31 checks passed: setup +10.1 ps at SS, hold
-+6.4 ps at FF, slew, capacitance, DRC, LVS, IR drop (2.05%) and equivalence
-included. The tile's ended SIGNOFF
-PASS as well. Every target of the specification that the project checks
-itself was met on the same build, the window of the ``clk`` registers of both
-levels included (43.0 ps at the slow corner and 36.8 ps at the fast one,
-against 60 and 45 ps).
+The top's latest sign-off (run 031, one uninterrupted ``make signoff`` from a
+clean checkout of afb3c69) ended SIGNOFF FAIL: slack missed setup by 1.77 ps
+at one endpoint, and the 29 other checks passed, with hold +5.3 ps at FF,
+slew, capacitance, DRC, LVS, IR drop (1.87%), equivalence, crossings and 23
+deliberate faults included. The tile's ended SIGNOFF PASS, with its database
+equal to release 1.3's. Of the project's own checks, flat timing failed on
+the same endpoint and the fast window of the ``clk`` registers missed (45.6
+ps against 45, slow 51.7 against 60). The scan shift, four-state, port to
+tap, SLVT, tile, top and supply checks passed. Release 1.3 (run 026) is the
+last build that passed every check.
 
 12.2 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -587,23 +591,43 @@ names the run that shows it.
   the clock feeds and their delay chains, which stand together at the column
   taps. The worst point of both nets lies among the links at column 7's tap
   (run 023). No change was tried.
-- The clock window is met through a routed rebalance that is tuned at the
-  slow corner only (review row 69). The fast window has 8.2 ps to spare
-  (36.8 ps against 45, run 023). Before the rebalance the routed window with
-  the feeds was 56.1 ps slow and 46.5 ps fast (run 019).
-- The INJECT_BIT change routes every net again from its guides as well, so
-  the hold of untouched endpoints moved: the top's worst hold fell from
-  +6.4 ps (run 026) to +4.0 ps at ``u_sequencer.east_wgt_n[53]``'s scan input
-  (run 028), and the fast clock window rose from 36.8 to 39.6 ps against 45.
-- The change was made and signed off in parts by run 028, on run 026's
-  databases: the ECO stage, then its flavour swaps by their own commands
-  before they joined the stage, the finish, the tile's and the top's sign-off
-  and the project's checks. One uninterrupted ``make signoff`` of the change
-  from a clean checkout has not run.
-- The positions of the Specification, section 8.2, are the plan's estimates.
-  The placer put the control registers beside the checker, so the crossing
-  of INJECT_BIT runs about 10 um (run 028), not the 600 um that the estimate
-  gave.
+- The clock window rests on a routed rebalance that is tuned at the slow
+  corner only (review row 69). In run 031 the fast window missed by 0.6 ps
+  (45.6 ps against 45, from 382.7 to 428.3 ps at the tiles' registers) and
+  the slow one was 51.7 ps against 60. It had 8.2 ps to spare in run 023.
+  Before the rebalance the routed window with the feeds was 56.1 ps slow and
+  46.5 ps fast (run 019).
+- Run 031's top missed setup by 1.77 ps at ``u_checker.sample_number[31]``,
+  the one endpoint of 15,269 that misses: the count's 32-bit increment is an
+  18-stage OR chain, all LVT, and its capture flop takes the clock from
+  another clone of the count's gate, 83 ps before the launching flop. The
+  routed repair's capture-clock step (commit 30449b0) took it to +5.35 ps on
+  a copy of the layout, by the sign-off's timing checks alone.
+- Shift times ``scan_en`` against the ``clk`` edge at the ``hclk``
+  flip-flops and clock gates too, which holds only while the tester drives
+  both clocks in phase, within the tolerance of section 5.
+- The flow's SDC keeps the functional constraints' clock-wide false hold from
+  ``clk`` to ``hclk``, so the flow neither sees nor repairs the hold of
+  ``scan_en`` at the ``hclk`` endpoints, which sign-off judges in shift
+  (+233 ps at the fast corner, run 031). Its comment that the hold checks of the scan ports
+  stay in holds for their ``clk`` endpoints only.
+- Three comments in files that the layout's stages read are out of date. They
+  are corrected at the next change of those files, since a change of their
+  content runs the stages again. The functional SDC says that shift times the
+  scan inputs with the enable high, where shift frees the enable. The shift
+  SDC gives its hold exceptions the reason of asynchronous clocks, where in
+  shift they cover functional paths into the other domain's D and enable
+  pins, which a shift does not use. The comment above the APPLY handshake in
+  rtl/mxu_sequencer.sv says that a copy whose acknowledge is high at a core
+  reset is committed again, where a copy whose request has already fallen
+  and whose acknowledge falls on the reset's first edge is dropped, as the
+  Interface, section 10.1, allows.
+- The reference model has no APPLY handshake. Its ``core_reset`` keeps the
+  last applied interval, so a caller applies the reset configuration itself,
+  and the sweep of APPLY against ``rst_n`` is checked by the testbench alone.
+- The fault campaign of section 11 ran on the netlist of run 028, the
+  functional ECO of release 1.3's top (run 029), and not on the layout of
+  run 031, whose netlist differs in placement, repair and buffering.
 - The routed repair routes every net again from its guides (44.5 min at 10
   threads in run 023, 61 min in run 016), because the router assigns tracks
   to every guide whether or not a net kept its wire. In run 016 the new route

@@ -76,7 +76,7 @@ Port              Dir  Width  Function
 ``in_dilation2``  in   1      dilation of 2 (1 when 0)
 ``in_feat``       in   256    feature line
 ``in_wgt``        in   32     this tile's weights, tap ``t`` in ``[8t+7:8t]``
-``drain_start``   in   1      starts the drain of the six results
+``drain_start``   in   1      starts the drain of the lane results
 ``out_valid``     out  1      drain word present
 ``out_data``      out  64     drain word, 0 while ``out_valid`` is 0
 ``scan_en``       in   1      scan shift enable
@@ -90,10 +90,14 @@ Port              Dir  Width  Function
 The ``in_*`` ports are sampled when ``in_valid`` is 1 and ``rst_n`` is 1. A beat at
 the ports in cycle ``L`` is in the tap register in cycle ``L + 2`` and in the lane
 accumulators at the end of ``L + 4``. The pattern may change on any beat.
+``in_first`` and ``in_last`` may be 1 on the same beat.
 
-When ``drain_start`` is 1 in cycle ``D``, the tile drives ``out_valid`` with word 0
-in ``D + 2``, word 1 in ``D + 3`` and word 2 in ``D + 4``. Word ``w`` carries lane
-``2w`` in ``[31:0]`` and lane ``2w + 1`` in ``[63:32]``. The words come from the
+When ``drain_start`` is 1 in cycle ``D``, the tile drives ``out_valid`` with its
+ceil(``LANES`` / 2) drain words on consecutive cycles from ``D + 2`` on (word 0
+in ``D + 2`` to word 2 in ``D + 4`` at six lanes). Word ``w`` carries lane ``2w``
+in ``[31:0]`` and lane ``2w + 1`` in ``[63:32]``, and at an odd ``LANES`` the high
+half of the last word is 0. ``drain_start`` may be 1 again at the earliest
+ceil(``LANES`` / 2) cycles after the previous one. The words come from the
 drain registers, which hold the results of the last loop whose ``in_last`` beat
 was at the ports at least four cycles before ``D``. The drain registers of the next
 loop load at the end of ``L + 4`` of its last beat, so ``D`` may lie at most one
@@ -206,8 +210,8 @@ ERROR  hreadyout 0, hresp 1  hreadyout 1, hresp 1  the transfer changes nothing
 =====  ====================  ====================  ================================
 
 An IDLE or BUSY transfer, or a cycle without ``hsel``, is answered OKAY with zero
-wait and does nothing. While ``hresetn`` is 0 the slave drives ``hreadyout`` 1,
-``hresp`` 0 and ``hrdata`` 0.
+wait and does nothing. From the cycle after ``hresetn`` is first 0, the slave
+drives ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0.
 
 6.3 Error conditions
 ~~~~~~~~~~~~~~~~~~~~
@@ -436,8 +440,11 @@ compare with it.
        the configuration it started with.
      - ``patterns`` (a loop left open holds the commit)
    * - APPLY pending when ``rst_n`` falls
-     - Carried out after the core reset.
-     - ``core_reset``
+     - As section 10.1 states.
+     - ``core_reset`` (``rst_n`` asserted at each ``clk`` edge from the
+       APPLY to a few edges after APPLY_PENDING reads 0, at four ``hclk``
+       phases, with the loops after each reset held to the staged or the
+       reset configuration or, in the free window, to either)
    * - APPLY accepted after ``rst_n`` falls, before STATUS.CORE_RESET rises
      - OKAY. The APPLY stays pending and is carried out after the core reset.
      - ``bus_races`` (APPLY at five offsets from the rise of CORE_RESET, OKAY
@@ -625,7 +632,8 @@ MISALIGNED event of port cycle ``P``                ``P + 2``
 Drained result of a sample picked up                ``L + 11 + 3g + w``
 Replay step granted by idle port cycle ``I``        ``I + 3``
 Compare, when ``I`` grants the replay's last step   ``I + 6``, if the drained result was picked
-                                                    up before that edge
+                                                    up before that edge, and otherwise on the
+                                                    edge after the pickup
 Buffer freed by a compare on edge ``C``             ``C``. It is still busy for an opportunity
                                                     on edge ``C``.
 ==================================================  ==========================================
@@ -639,6 +647,20 @@ act on the edges below. ``c`` and ``h`` stand for the first ``clk`` or
 ===================================================  ==============================================
 Event                                                Edge
 ===================================================  ==============================================
+APPLY whose data phase ends on ``hclk`` edge ``H``   copied on ``clk`` edge ``c + 2``, and committed
+                                                     on ``c + 5`` or the first loop boundary after
+                                                     it. On an idle array a loop whose first beat
+                                                     is in ``c + 5`` or later runs with the new
+                                                     configuration, and one in ``c + 4`` or
+                                                     earlier with the old.
+APPLY committed on ``clk`` edge ``K``                the acknowledge rises on ``K``, and the
+                                                     request falls on ``hclk`` edge ``h + 2``
+APPLY request fallen on ``hclk`` edge ``Q``          the acknowledge falls on ``clk`` edge
+                                                     ``c + 2``, unless a core reset holds it for
+                                                     a second commit (section 10.1)
+APPLY acknowledge fallen on ``clk`` edge ``K'``      STATUS.APPLY_PENDING is 0 from ``hclk`` cycle
+                                                     ``h + 2``. A read that ends on edge ``h + 2``
+                                                     or later sees it.
 INJECT whose data phase ends on ``hclk`` edge ``H``  armed on ``clk`` edge ``c + 2`` with the
                                                      bit that INJECT_BIT held on ``H``. A
                                                      compare on the same edge uses the arming in
@@ -715,10 +737,16 @@ show the outcomes below.
    * - First beat after release
      - A beat in cycle ``R'`` is accepted and starts a loop.
    * - Configuration
-     - Returns to PATTERN 0, LOOP_LEN 64 and INTERVAL 8. An APPLY still pending
-       (APPLY_PENDING 1) is carried out after the reset. It commits at the end of
-       ``R' + 4`` at the earliest, so a loop whose first beat is accepted in
-       ``R'`` to ``R' + 3`` runs with the reset configuration.
+     - Returns to PATTERN 0, LOOP_LEN 64 and INTERVAL 8. An APPLY whose request
+       is still high when ``rst_n`` is asserted (before ``hclk`` edge ``h + 2``
+       after its commit, section 9.2) is carried out after the reset, and
+       APPLY_PENDING falls only after that commit. Later in its handshake,
+       while APPLY_PENDING still reads 1, it may be carried out or leave the
+       reset configuration, so software writes APPLY again after a core reset
+       (ganymede-mxu Integration Notes, section 10). A fabric reset before that
+       commit leaves the reset configuration (section 10.3). A loop whose first
+       beat is accepted in ``R'`` to ``R' + 3`` runs with the reset
+       configuration, and one from ``R' + 4`` on can run with the APPLY's.
    * - Checker
      - Both buffers are freed, samples in capture or replay are dropped without
        an event, and the sample number returns to 0. Numbering of opportunities
@@ -729,8 +757,8 @@ show the outcomes below.
        APPLY and INJECT get ERROR.
    * - Counters, record, ``fault``
      - Unchanged by the reset. The reset reaches the checker beside the data in
-       cycle ``R + 2``, so a compare completed before then is still counted, and
-       a report or count already crossing completes.
+       cycle ``R + 2``, so a compare on edge ``R + 2`` or earlier is still
+       counted, and a report or count already crossing completes.
 
 10.2 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,8 +789,9 @@ show the outcomes below.
        old configuration kept, not a mix. Software cannot tell which and
        programs the staging registers and APPLY again.
    * - Events raised during the reset
-     - Lost, and events raised up to three ``hclk`` cycles after release may be
-       lost as well. Later events are counted once each, and none is counted
+     - Lost, and events raised up to three ``hclk`` cycles after release, or
+       three ``clk`` cycles where ``clk`` is the slower clock, may be lost as
+       well. Later events are counted once each, and none is counted
        twice.
    * - Checker
      - Keeps sampling and comparing. An armed INJECT is discarded, and a
@@ -773,3 +802,6 @@ show the outcomes below.
 
 The two resets need no order. With both released, the block is in the state of
 sections 10.1 and 10.2 together, and STATUS reads 0 once CORE_RESET has fallen.
+An APPLY held through a core reset for its commit after it is aborted by
+``hresetn`` asserted before that commit, and the core keeps the reset
+configuration.

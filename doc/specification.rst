@@ -48,14 +48,16 @@ Planned (estimate)    26,000  15,000    431,000
 Synthesized           19,899  17,499    335,883
 Final                 21,718  50,179    397,667
 Placed                22,452  58,564    417,796
-Final, run 028        21,718  50,484    397,972
-Placed, run 028       22,452  58,869    418,101
+Synthesized, run 031  19,899  17,828    336,212
+Final, run 031        21,718  51,635    399,123
+Placed, run 031       22,452  60,020    419,252
 Planned (corrected)   22,500  58,600    418,000
 ====================  ======  ========  ==========
 
-The INJECT_BIT change (run 028) added 319 cells to the top and removed 14:
-the new flip-flops and gates, taps on the released nets that they read,
-repeaters and 18 hold buffers. The breakdown below is that of release 1.3.
+Run 031 builds the top with INJECT_BIT and the APPLY rule of section 6.3 in
+the RTL. Its top holds 1,456 final cells more than release 1.2's, 329 of them
+from synthesis and the rest from repair and hold buffers. The breakdown below
+is that of release 1.3.
 
 The tile lies 14% under its estimate, because its six lanes need fewer cells
 than the estimate allowed (runs/002). The top's own cells lie almost four
@@ -646,8 +648,9 @@ reaches from reset, simulated under that load, raised ``fault`` at loop
 6.1 Clocks
 ~~~~~~~~~~
 
-The two clocks are asynchronous in both modes. Their names are used in the
-SDC files, limits files and reports.
+The two clocks are asynchronous in func. In shift both come from the tester
+in phase (section 6.2). Their names are used in the SDC files, limits files and
+reports.
 
 =====  ========  =======  =====  =====  =====  ===========================================
 Clock  Period    Period   Setup  Hold   Pin    Domain
@@ -676,9 +679,11 @@ shift  1            both 100 MHz from the tester        loading and unloading th
 
 In func, the scan enable and the scan inputs are held at 0 by case analysis,
 since neither switches in operation, and the chip keeps them low outside test
-(ganymede-mxu Integration Notes, section 4). Shift times them at the tester's
-period with the enable high. The flow's own SDC leaves both free, so that their
-hold is repaired.
+(ganymede-mxu Integration Notes, section 4). The shift constraints hold
+neither and time both as data at the tester's period. The enable reaches every
+scan flip-flop, clock gate and tile of both domains and is timed against the
+``clk`` shift edge, since the tester drives both clocks in phase. The flow's own
+SDC leaves both free, so that their hold is repaired.
 
 6.3 Resets
 ~~~~~~~~~~
@@ -691,10 +696,12 @@ local synchronizer, so the logic behind a port leaves reset on the same edge as
 the sender, and no scan flip-flop needs an asynchronous reset. A clock-gated group
 that is reset has the reset in its enable.
 
-The core side of each crossing back to ``hclk`` (event counters, first-fault
-holder and the INJECT handshake) belongs to the fabric reset. It is cleared by
-``hresetn`` brought into ``clk`` through a two-stage synchronizer, and ``rst_n``
-leaves it alone. The core side of the APPLY handshake belongs to ``rst_n``.
+The core side of each crossing (event counters, first-fault holder, the
+INJECT handshake, and the APPLY handshake with its copy of the staging words)
+belongs to the fabric reset. It is cleared by ``hresetn`` brought into ``clk``
+through a two-stage synchronizer. ``rst_n`` does not clear it, so a core reset
+never ends a handshake early. It only restarts the settle of the APPLY's copy
+and holds its commit until the release.
 
 A reset of one domain alone has the effects below. The outcomes at the ports, cycle
 by cycle, are given in the ganymede-mxu Interface, section 10.
@@ -711,9 +718,11 @@ Reset                  Core state                      Fabric state             
                        cleared
 =====================  ==============================  ================================  ==========================================
 
-An APPLY whose request is still high when ``rst_n`` is asserted is carried out
-after the core reset. Otherwise the shadow keeps its reset values (``PATTERN`` 0,
-``LOOP_LEN`` 64, ``INTERVAL`` 8) until the next APPLY.
+An APPLY that meets a core reset is carried out after it or not by the rule of
+the ganymede-mxu Interface, section 10.1. Where it is carried out and had
+already been committed, its copy is committed a second time, and its
+acknowledge is held until then. Otherwise the shadow keeps its reset values
+(``PATTERN`` 0, ``LOOP_LEN`` 64, ``INTERVAL`` 8) until the next APPLY.
 
 6.4 Crossings
 ~~~~~~~~~~~~~
@@ -743,8 +752,9 @@ APPLY raises a request level, and the staging registers stay unchanged while the
 request or its acknowledge is high. The core copies the staging words when the
 synchronized request rises and commits the copy to the shadow at the next loop
 boundary, provided that the request has stayed high for three cycles after the
-copy. It then raises its acknowledge and drops it when the request falls. A
-falling request is never a new request, and a request that falls before the
+copy. It then raises its acknowledge and drops it when the request falls, or
+after a core reset once the copy is committed again (section 6.3). A falling
+request is never a new request, and a request that falls before the first
 commit aborts it. A fabric reset therefore aborts an uncommitted copy and leaves
 the committed shadow alone.
 
@@ -794,7 +804,7 @@ Scan is full scan with ten chains at the top and two in each tile. Chains never
 mix the two domains, and no chain ends on the first stage of a synchronizer. The
 tiles' chains are joined in the top's RTL, and the flow stitches only the top's
 own flip-flops, into chains 8 and 9, whose ``scan_out`` ports the RTL drives to
-0. The chains are listed in the table below, with the lengths of run 028.
+0. The chains are listed in the table below, with the lengths of run 031.
 
 =======  ======  ==========  ====================================================
 Chain    Clock   Flip-flops  Contents
@@ -1444,7 +1454,7 @@ orientation, chains and routing layers).
 
 The RTL was frozen at commit 8f2584c. The first whole runs of both levels (run
 009) called for no change of the function: their misses were in the layout, the
-grid and the constraints. Three changes of the top's RTL followed, with their
+grid and the constraints. Four changes of the top's RTL followed, with their
 reasons below. A later RTL change cites the report line, the review finding or the
 failing test that calls for it.
 
@@ -1467,9 +1477,14 @@ latency (sections 2.4,     ``u_tile[15].u_tile/in_feat[245]; 168 of 13130``
                            and 015 (section 3.1)
 INJECT_BIT, the bit that   run 027: 110 latent checker faults that INJECT
 INJECT inverts (sections   cannot reveal, 70 holding a compare bit other than
-5.4 and 5.6), a patch of   bit 0 at equal. Taken by a functional ECO on release
-the frozen RTL in          1.3's routed top (run 028)
-eco/inject_bit
+5.4 and 5.6)               bit 0 at equal. First taken by a functional ECO on
+                           release 1.3's routed top (run 028, eco/inject_bit),
+                           then built by a new run (run 031)
+APPLY handshake and its    a core reset after an APPLY's commit, with its
+copy under the fabric      request still high, lost the APPLY: the loops after
+reset, second commit       the reset ran 64 beats with PATTERN 0 and INTERVAL 8
+after a core reset         (``apply_reset``, failing on the earlier RTL)
+(section 6.3)
 =========================  =====================================================
 
 The lengths of chains 0 to 7 follow from the tile's netlist (two tiles of 1,675

@@ -1,19 +1,19 @@
 name,figure,value
 ganymede_mxu,bench_loops_per_check,8.25
 ganymede_mxu,bench_macs_per_cycle,384
-ganymede_mxu,cell_area_um2,6073.59
+ganymede_mxu,cell_area_um2,6264.65
 ganymede_mxu,core_area_um2,174299
 ganymede_mxu,die_area_um2,177336
-ganymede_mxu,excepted_endpoints,584
-ganymede_mxu,exceptions,11
-ganymede_mxu,hold_slack_ns,0.006428
+ganymede_mxu,excepted_endpoints,604
+ganymede_mxu,exceptions,10
+ganymede_mxu,hold_slack_ns,0.005296
 ganymede_mxu,max_delays_ns,0.9434
 ganymede_mxu,period_ns,0.9434
-ganymede_mxu,power_mw,240.039
-ganymede_mxu,setup_slack_ns,0.010064
-ganymede_mxu,synth_cells,17493
-ganymede_mxu,timed_endpoints,31102
-ganymede_mxu,wire_length_um,1.61134e+06
+ganymede_mxu,power_mw,240.35
+ganymede_mxu,setup_slack_ns,-0.001769
+ganymede_mxu,synth_cells,17828
+ganymede_mxu,timed_endpoints,36101
+ganymede_mxu,wire_length_um,1.61247e+06
 ganymede_mxu-inject_bit,bench_loops_per_check,8.25
 ganymede_mxu-inject_bit,bench_macs_per_cycle,384
 ganymede_mxu-inject_bit,cell_area_um2,6110.86
