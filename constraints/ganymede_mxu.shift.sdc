@@ -54,8 +54,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # only a latency bound of one clk period.
 set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 
-# Fabric to core: the two clocks are asynchronous in operation, so no hold
-# relation exists.
+# Fabric to core: these are functional paths into the core's D pins and clock
+# gate enables, which a shift does not use (the scan inputs and the test
+# enables take over), and the two clocks are asynchronous in operation, so
+# no hold relation is checked.
 set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 
 # Core to fabric: Gray event counts and the held first-fault record cross
@@ -63,8 +65,9 @@ set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 # one clk period.
 set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 
-# Core to fabric: the two clocks are asynchronous in operation, so no hold
-# relation exists.
+# Core to fabric: these are functional paths into the fabric's D pins and
+# clock gate enables, which a shift does not use, and the two clocks are
+# asynchronous in operation, so no hold relation is checked.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 
 # =============================================================================

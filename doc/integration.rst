@@ -609,19 +609,7 @@ names the run that shows it.
 - The flow's SDC keeps the functional constraints' clock-wide false hold from
   ``clk`` to ``hclk``, so the flow neither sees nor repairs the hold of
   ``scan_en`` at the ``hclk`` endpoints, which sign-off judges in shift
-  (+233 ps at the fast corner, run 031). Its comment that the hold checks of the scan ports
-  stay in holds for their ``clk`` endpoints only.
-- Three comments in files that the layout's stages read are out of date. They
-  are corrected at the next change of those files, since a change of their
-  content runs the stages again. The functional SDC says that shift times the
-  scan inputs with the enable high, where shift frees the enable. The shift
-  SDC gives its hold exceptions the reason of asynchronous clocks, where in
-  shift they cover functional paths into the other domain's D and enable
-  pins, which a shift does not use. The comment above the APPLY handshake in
-  rtl/mxu_sequencer.sv says that a copy whose acknowledge is high at a core
-  reset is committed again, where a copy whose request has already fallen
-  and whose acknowledge falls on the reset's first edge is dropped, as the
-  Interface, section 10.1, allows.
+  (+233 ps at the fast corner, run 031).
 - The reference model has no APPLY handshake. Its ``core_reset`` keeps the
   last applied interval, so a caller applies the reset configuration itself,
   and the sweep of APPLY against ``rst_n`` is checked by the testbench alone.

@@ -182,6 +182,123 @@ foreach round {1 2 3 4} {
 puts "eco_vt: $delayed capture clock buffers slowed"
 
 # =============================================================================
+# Tile clock pins at the fast corner
+# =============================================================================
+
+# The routed rebalance (clock_rebalance.tcl) evens the branches at the slow
+# corner, with the RVT flavour on the links of early branches. That flavour
+# slows a link less at the fast corner, and the route after the rebalance
+# moves the tap nets whose loads it changes: on run 031 the tiles' clock pins
+# spread over 20.4 ps at the fast corner, with the tiles' own 25.3 ps a
+# register window of 45.6 ps against the 45 ps limit. Here, one cell at a
+# time, the latest tile takes the LVT flavour on a buffer of its own branch
+# (one whose output drives that branch alone, from the tile up to the tap),
+# or else the earliest tile takes the slower flavour on one. A swap is kept
+# only where it moves that tile towards the others at the fast corner, the
+# pins' spread grows at neither corner, the worst setup slack stays at or
+# above setup_keep or does not fall, and the worst hold slack stays at or
+# above the floor or does not fall. The figures are the path search's, the
+# arrivals with the SDC's late derate.
+set setup_keep 2
+
+proc tile_clock_arrival {inst scene} {
+  set text [sta::redirect_string_begin]
+  report_arrival "[get_full_name $inst]/clk" -scene $scene -digits 3
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco_vt: no rising clk arrival at [get_full_name $inst]/clk in the $scene scene: $text"
+  }
+  return $late
+}
+
+proc tile_clock_spread {tiles scene} {
+  set arrivals [lmap tile $tiles {tile_clock_arrival $tile $scene}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Buffers that drive the tile's branch alone, from the tile up
+proc tile_branch_buffers {tile} {
+  set found {}
+  set pin [get_pins -of_objects $tile -filter "name == clk"]
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set cell [get_cells -of_objects $driver]
+    if {[llength $loads] != 1 || ![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend found $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $found
+}
+
+set tiles [get_cells -filter "ref_name == mxu_tile"]
+if {[llength $tiles] == 0} {
+  error "eco_vt: no mxu_tile instance"
+}
+set fast_spread [tile_clock_spread $tiles fast]
+set slow_spread [tile_clock_spread $tiles slow]
+puts [format "eco_vt: tile clock pins spread %.2f ps fast, %.2f ps slow" $fast_spread $slow_spread]
+set evened 0
+set tried [dict create]
+set setup_now [worst_slack max]
+set hold_now  [worst_slack min]
+while {$evened < 48} {
+  set order [lsort -real -index 1 [lmap tile $tiles {list $tile [tile_clock_arrival $tile fast]}]]
+  set kept 0
+  # The latest tile takes a faster flavour on its branch, the earliest a
+  # slower one.
+  foreach {entry flavour} [list [lindex $order end] faster [lindex $order 0] slower] {
+    lassign $entry tile arrival
+    foreach cell [tile_branch_buffers $tile] {
+      set name   [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set twin   [expr {$flavour eq "faster" ? [lvt_twin $master] : [slower_twin $master]}]
+      if {$twin eq "" || [dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      replace_cell $name $twin
+      set moved       [tile_clock_arrival $tile fast]
+      set fast_after  [tile_clock_spread $tiles fast]
+      set slow_after  [tile_clock_spread $tiles slow]
+      set setup_after [worst_slack max]
+      set hold_after  [worst_slack min]
+      set toward [expr {$flavour eq "faster" ? $moved < $arrival : $moved > $arrival}]
+      if {!$toward || $fast_after > $fast_spread || $slow_after > $slow_spread
+          || ($setup_after < $setup_keep && $setup_after < $setup_now)
+          || ($hold_after < $hold_floor && $hold_after < $hold_now)} {
+        replace_cell $name $master
+        continue
+      }
+      puts [format "eco_vt: %s %s to %s for %s, %.2f to %.2f ps fast, tile pins %.2f to %.2f ps fast, %.2f to %.2f ps slow, setup %.2f ps, hold %.2f ps" \
+              $name $master $twin [get_full_name $tile] $arrival $moved $fast_spread $fast_after \
+              $slow_spread $slow_after $setup_after $hold_after]
+      set fast_spread $fast_after
+      set slow_spread $slow_after
+      set setup_now   $setup_after
+      set hold_now    $hold_after
+      set kept 1
+      incr evened
+      break
+    }
+    if {$kept} {
+      break
+    }
+  }
+  if {!$kept} {
+    break
+  }
+}
+puts [format "eco_vt: %d tile branch buffers swapped, tile clock pins spread %.2f ps fast, %.2f ps slow" \
+        $evened $fast_spread $slow_spread]
+
+# =============================================================================
 # Swaps on hold paths under the floor
 # =============================================================================
 

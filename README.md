@@ -54,17 +54,19 @@ after release 1.3 is therefore not signed off and not released.
 
 Open:
 
-- The fast `clk` register window, a target of the plan that the project's
-  clock check measures, is 45.6 ps against 45 in run 031 (slow 51.7 ps
-  against 60). The routed rebalance is tuned at the slow corner only. No fix
-  was tried. It stands in signoff/pending.
-- The setup miss stands in signoff/pending with its figure. Commit 30449b0
-  adds a step to the routed repair that gives such a miss a later capture
-  clock by one flavour swap in its own clock branch. On a copy of run 031's
-  routed repair it took the miss to +5.35 ps, and the sign-off's timing
-  checks passed there (slack 36 of 36 items, hold +5.30 ps). One clean `make
-  signoff` of that commit or later, which also runs the bench's APPLY sweep
-  in gatesim, has not run. `make release-views` and the release follow it.
+- Run 031 missed setup by 1.77 ps at one endpoint, flat timing saw the same
+  miss, and its fast `clk` register window was 45.6 ps against 45 (slow
+  51.7 ps against 60). The routed repair's flavour step (flow/ganymede_mxu/
+  eco_vt.tcl) now gives such a setup miss a later capture clock by one swap
+  in its own clock branch (commit 30449b0), and evens the tiles' clock pins
+  at the fast corner by swaps on the tiles' own branch buffers. On a copy of
+  run 031's routed repair the two took setup to +5.35 ps (hold +5.30 ps),
+  the sign-off's timing checks passed there (slack 36 of 36 items), and the
+  project's clock check passed with a fast window of 43.7 ps and a slow one
+  of 44.5 ps. The three pending rows are removed for the next clean `make
+  signoff`, run 032, which also runs the bench's APPLY sweep in gatesim;
+  until it has run they are open. `make release-views` and the release
+  follow it.
 - The bench's sweep of APPLY against `rst_n` (commit fe447d1) came after run
   031's commit. It fails on the earlier RTL and passes on this one, with
   coverage, mutants and 24 of 24 deliberate faults, on the RTL only.
@@ -75,9 +77,8 @@ Open:
   synchronizer orders (Interface, section 9.3).
 - The fault campaign has not run on run 031's netlists. Its figures are those
   of run 029 on the functional ECO's netlist.
-- The known weaknesses are listed in the Integration Notes, section 12.2,
-  among them three out-of-date comments in files that the layout's stages
-  read, which are corrected at the next change of those files. The port
+- The known weaknesses are listed in the Integration Notes, section 12.2.
+  The port
   rank's 4,750 hold buffers, and the minimum input delay that would free
   them, are explained in section 6.1 (run 030).
 
