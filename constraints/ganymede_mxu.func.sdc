@@ -132,5 +132,5 @@ set_case_analysis 0 [get_ports scan_en]
 # held as well: the chains are stitched by location, and a chain's first flop
 # can stand across the die from its pin (-205 ps at the core period from
 # scan_in[7] in the first whole run). Shift times these ports at the tester's
-# period, with the enable timed as data.
+# period.
 set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -56,8 +56,7 @@ set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock hclk] -to 
 
 # Fabric to core: these are functional paths into the core's D pins and clock
 # gate enables, which a shift does not use (the scan inputs and the test
-# enables take over), and the two clocks are asynchronous in operation, so
-# no hold relation is checked.
+# enables take over), so their hold is not checked.
 set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 
 # Core to fabric: Gray event counts and the held first-fault record cross
@@ -66,8 +65,8 @@ set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 set_max_delay 943.4 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 
 # Core to fabric: these are functional paths into the fabric's D pins and
-# clock gate enables, which a shift does not use, and the two clocks are
-# asynchronous in operation, so no hold relation is checked.
+# clock gate enables, which a shift does not use, so their hold is not
+# checked.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 
 # =============================================================================

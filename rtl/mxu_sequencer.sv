@@ -122,10 +122,10 @@ module mxu_sequencer
   // never commits half-written staging values.
   //
   // A core reset empties the shadow. A copy whose request is still high at
-  // the reset is held for another commit after the reset, and the
-  // acknowledge stays high until then. A copy whose request has already
-  // fallen is dropped on the edge on which its acknowledge falls, since its
-  // handshake has ended. The settle restarts at 3 in reset, which keeps
+  // the reset is held for a commit after the reset, committed or not before
+  // it, and the acknowledge stays high until then. A copy whose request has
+  // already fallen is dropped on the edge after its acknowledge falls, since
+  // its handshake has ended. The settle restarts at 3 in reset, which keeps
   // loops whose first beat is in the four cycles from the release on the
   // reset configuration.
   always_ff @(posedge clk) begin

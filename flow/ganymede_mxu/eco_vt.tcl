@@ -186,26 +186,27 @@ puts "eco_vt: $delayed capture clock buffers slowed"
 # =============================================================================
 
 # The routed rebalance (clock_rebalance.tcl) evens the branches at the slow
-# corner, with the RVT flavour on the links of early branches. That flavour
-# slows a link less at the fast corner, and the route after the rebalance
-# moves the tap nets whose loads it changes: on run 031 the tiles' clock pins
-# spread over 20.4 ps at the fast corner, with the tiles' own 25.3 ps a
-# register window of 45.6 ps against the 45 ps limit. Here, one cell at a
-# time, the latest tile takes the LVT flavour on a buffer of its own branch
-# (one whose output drives that branch alone, from the tile up to the tap),
-# or else the earliest tile takes the slower flavour on one. A swap is kept
-# only where it moves that tile towards the others at the fast corner, the
-# pins' spread grows at neither corner, the worst setup slack stays at or
-# above setup_keep or does not fall, and the worst hold slack stays at or
-# above the floor or does not fall. The figures are the path search's, the
-# arrivals with the SDC's late derate.
+# corner, partly by the RVT flavour, which slows a link less at the fast
+# corner, and the route after it moves the tap nets whose loads it changes.
+# The tiles' clock pins can therefore spread wider at the fast corner than
+# the register window there allows. One cell at a time, the latest tile takes
+# the LVT flavour on a buffer of its own branch (one whose output drives that
+# branch alone), or else the earliest tile takes the slower flavour on one.
+# A swap is kept only where it moves that tile towards the others at the fast
+# corner, the pins' spread grows at neither corner, and the worst setup and
+# hold slack, of the design and at the tile's own pins, stay at or above
+# setup_keep and the hold floor or do not fall. Arrivals carry the SDC's late
+# derate.
 set setup_keep 2
 
 proc tile_clock_arrival {inst scene} {
-  set text [sta::redirect_string_begin]
-  report_arrival "[get_full_name $inst]/clk" -scene $scene -digits 3
+  sta::redirect_string_begin
+  set failed [catch {report_arrival "[get_full_name $inst]/clk" -scene $scene -digits 3} message]
   set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {$failed} {
+    error "eco_vt: report_arrival at [get_full_name $inst]/clk in the $scene scene: $message"
+  }
+  if {![regexp {\(clk \^\) r (-?[0-9]+\.[0-9]+):(-?[0-9]+\.[0-9]+)} $text -> early late]} {
     error "eco_vt: no rising clk arrival at [get_full_name $inst]/clk in the $scene scene: $text"
   }
   return $late
@@ -214,6 +215,18 @@ proc tile_clock_arrival {inst scene} {
 proc tile_clock_spread {tiles scene} {
   set arrivals [lmap tile $tiles {tile_clock_arrival $tile $scene}]
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Worst slack at the tile's pins, of the paths that its clock moves
+proc tile_slack {tile delay} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $tile] {
+    set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < 1e8} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
 }
 
 # Buffers that drive the tile's branch alone, from the tile up
@@ -263,16 +276,22 @@ while {$evened < 48} {
         continue
       }
       dict set tried $name 1
+      set tile_setup_before [tile_slack $tile max]
+      set tile_hold_before  [tile_slack $tile min]
       replace_cell $name $twin
       set moved       [tile_clock_arrival $tile fast]
       set fast_after  [tile_clock_spread $tiles fast]
       set slow_after  [tile_clock_spread $tiles slow]
       set setup_after [worst_slack max]
       set hold_after  [worst_slack min]
+      set tile_setup  [tile_slack $tile max]
+      set tile_hold   [tile_slack $tile min]
       set toward [expr {$flavour eq "faster" ? $moved < $arrival : $moved > $arrival}]
       if {!$toward || $fast_after > $fast_spread || $slow_after > $slow_spread
           || ($setup_after < $setup_keep && $setup_after < $setup_now)
-          || ($hold_after < $hold_floor && $hold_after < $hold_now)} {
+          || ($hold_after < $hold_floor && $hold_after < $hold_now)
+          || ($tile_setup < $setup_keep && $tile_setup < $tile_setup_before)
+          || ($tile_hold < $hold_floor && $tile_hold < $tile_hold_before)} {
         replace_cell $name $master
         continue
       }

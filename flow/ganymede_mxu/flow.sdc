@@ -9,10 +9,9 @@ source $::env(TOP_CONSTRAINTS_DIR)/ganymede_mxu.func.sdc
 # holds it and the scan inputs at 0, and its shift SDC times them at the 10 ns
 # tester period. Here they are freed, and the enable is bound by that period,
 # so that its tree spreads over the whole die without steering the functional
-# repair, and the hold checks of both stay in at their clk endpoints. The
-# functional constraints' false hold from clk to hclk stays too, so the
-# enable's hold at the hclk flops and clock gates is judged by sign-off's
-# shift mode alone.
+# repair, and the hold checks of both stay in. The functional constraints'
+# false hold from clk to hclk stays too, so the enable's hold at the hclk
+# flops and clock gates is judged by sign-off's shift mode alone.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_max_delay 9434 -from [get_ports scan_en]
