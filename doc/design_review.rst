@@ -24,7 +24,10 @@ specification, interface, RTL change and edit list. Rows 96 and 97 are faults
 found after that change, in the APPLY handshake at a core reset and in the
 timing of the scan enable, and rows 98 to 103 the review of their fixes
 (sections 6.2 to 6.4), made on the changed RTL, shift constraints and
-documents. Each reviewer had only the
+documents. Rows 104 to 107 are the review of the routed repair's step that
+evens the tiles' clock pins at the fast corner (section 9.2) and of the
+corrected comments, made on the commit, the flow script and the log of its
+trial. Each earlier reviewer had only the
 statement of work and the changed plan or documents. A bench run is named by its plusarg (top bench
 unless marked as the tile bench), and a sign-off check by its name at both levels
 unless a level is given.
@@ -815,9 +818,8 @@ unless a level is given.
        acknowledge falls on the reset's first edge, the copy is dropped,
        as the interface's free window allows.
      - lesser
-     - Section 6.3 states the rule by the request, as the interface does.
-       The RTL comment above the handshake keeps the shorter wording until
-       the RTL next changes (Integration Notes, section 12.2).
+     - Section 6.3 states the rule by the request, as the interface does,
+       and so does the RTL comment above the handshake (commit 55a50a4).
      - ``core_reset``
    * - 100
      - The in-phase shift clocks that the new constraints assume were
@@ -835,8 +837,8 @@ unless a level is given.
        the hold of ``scan_en`` at the ``hclk`` endpoints that sign-off now
        checks.
      - lesser
-     - Sign-off judges it. The flow's SDC and its comment follow at the next
-       change of the layout (Integration Notes, section 12.2).
+     - Sign-off judges it in shift. The flow's SDC comment states that the
+       flow leaves it to sign-off (commit 55a50a4).
      - run 031 (hold in shift)
    * - 102
      - A comment of the functional SDC still says that shift times the scan
@@ -844,8 +846,8 @@ unless a level is given.
        exceptions the reason of asynchronous clocks in a mode where they
        are in phase.
      - lesser
-     - Listed in the Integration Notes, section 12.2, and corrected at the
-       next change of those files, which are inputs of the layout's stages.
+     - Both comments corrected, the hold exceptions now giving the unused D
+       and enable pins as their reason (commit 55a50a4).
      - none
    * - 103
      - A fabric reset while an APPLY waits for its commit after a core reset
@@ -854,3 +856,39 @@ unless a level is given.
      - lesser
      - Interface, sections 10.1 and 10.3, state that outcome.
      - none
+   * - 104
+     - The routed repair's step that evens the tiles' clock pins at the fast
+       corner kept a swap while the design's worst setup and hold did not
+       fall, so a tile's own boundary paths could fall to the design's worst,
+       which stood under the hold floor at that point of the repair.
+     - lesser
+     - The step also guards the worst setup and hold at the moved tile's own
+       pins. On the copy of run 031's routed repair it made the same nine
+       swaps.
+     - copy of run 031 (timing checks, flat timing)
+   * - 105
+     - The step read an arrival with a pattern that also matched the
+       ``---`` that the timer prints for an edge without one, and a failed
+       report left the output redirect open.
+     - lesser
+     - The pattern takes numbers only, and a report that fails or gives no
+       rising arrival stops the step with the pin and corner named.
+     - the pattern tried on both texts
+   * - 106
+     - The step shrinks the spread of the tiles' clock pins, while the clock
+       check measures the register window, whose ends the top's registers
+       can set. Swaps that leave the spread unchanged are kept, and the
+       faster-flavour half of the step did not run on the copy, since the
+       latest tile's branch holds LVT cells only.
+     - lesser
+     - Open, listed in the Integration Notes, section 12.2. The clock check
+       judges the window itself.
+     - run 032 (clock targets)
+   * - 107
+     - The comment above the APPLY handshake spoke of a second commit where
+       a copy still waiting for its first is committed once, and dropped a
+       finished copy on the acknowledge's fall rather than the edge after.
+     - lesser
+     - Corrected in commit 55a50a4, for all four cases of the handshake's
+       registers.
+     - ``core_reset``

@@ -700,8 +700,9 @@ The core side of each crossing (event counters, first-fault holder, the
 INJECT handshake, and the APPLY handshake with its copy of the staging words)
 belongs to the fabric reset. It is cleared by ``hresetn`` brought into ``clk``
 through a two-stage synchronizer. ``rst_n`` does not clear it, so a core reset
-never ends a handshake early. It only restarts the settle of the APPLY's copy
-and holds its commit until the release.
+never ends a handshake early. It restarts the settle of the APPLY's copy, holds
+its commit until the release, and marks a copy whose acknowledge is high for
+another commit.
 
 A reset of one domain alone has the effects below. The outcomes at the ports, cycle
 by cycle, are given in the ganymede-mxu Interface, section 10.
@@ -1032,6 +1033,17 @@ load beside the tap, and the routed repair routes it again. On run 019's route
 the rebalance added 60 links and swapped 170, and the window, predicted with
 the new links on the placement estimate, fell from 56.1 to 43.0 ps slow and
 from 46.5 to 34.8 ps fast.
+
+The RVT flavour slows a link less at the fast corner than at the slow one, and
+the tap nets whose loads the rebalance changes are routed again after it, so
+the tiles' pins can end up spread wider at the fast corner. The routed repair's
+flavour step (flow/ganymede_mxu/eco_vt.tcl) therefore evens the tiles' pins at
+the fast corner after the route. One buffer of a tile's own branch at a time
+takes the LVT flavour on the latest tile or the RVT flavour on the earliest.
+A swap is kept only where it moves that tile towards the others, the pins'
+spread grows at neither corner, and setup and hold, of the design and at the
+tile's own pins, stay above their floors or do not fall. A flavour swap keeps
+the cell's layout, so no route follows.
 
 Every clock pin is reached over a short wire from a strong driver, since the
 routed extraction reads the long clock wires as resistive: in run 011 a
