@@ -24,12 +24,12 @@ whose figure has not been measured again, as each table states.
 The block after release 1.3 adds INJECT_BIT, the register that selects the
 bit that INJECT inverts (ganymede-mxu Interface, section 7.5), keeps an APPLY
 across a core reset (ganymede-mxu Interface, section 10.1), and times
-``scan_en`` in shift. Run 031
-built both levels anew from one uninterrupted ``make signoff`` of commit
-afb3c69 from a clean checkout. The tile's database equals release 1.3's. The
-top's sign-off missed setup by 1.77 ps at one endpoint and passed every other
-check (section 12.2), so the block after release 1.3 is not signed off and
-not released. The top's figures marked 031 come from that layout.
+``scan_en`` in shift. Release 1.4 is that block. Run 032 built both levels
+anew from one uninterrupted ``make signoff`` of commit 55a50a4 from a clean
+checkout, and both gave SIGNOFF PASS with every project check passed. The
+tile's database equals release 1.3's. The top's figures marked 031 or 032
+come from the same layout, since run 032's routed database equals run 031's
+and its routed repair adds only flavour swaps.
 
 2 Hand-off views
 ----------------
@@ -286,7 +286,7 @@ constraints time ``scan_en`` against the ``clk`` edge at the flip-flops and cloc
 gates of both domains. In functional mode ``scan_en`` and
 ``scan_in`` must be held at 0; the functional constraints hold them there and do
 not time them at the core period. The chains are listed below, with the lengths
-of run 031.
+of run 032.
 
 ======  ======  ===================  =================================================
 Chain   Clock   Pins                 Contents
@@ -570,16 +570,14 @@ power at the workload                activity without cell delays leaves out gli
 clock arrivals at tile registers     the top sees the tile through its Liberty view
 ===================================  ==============================================
 
-The top's latest sign-off (run 031, one uninterrupted ``make signoff`` from a
-clean checkout of afb3c69) ended SIGNOFF FAIL: slack missed setup by 1.77 ps
-at one endpoint, and the 29 other checks passed, with hold +5.3 ps at FF,
-slew, capacitance, DRC, LVS, IR drop (1.87%), equivalence, crossings and 23
-deliberate faults included. The tile's ended SIGNOFF PASS, with its database
-equal to release 1.3's. Of the project's own checks, flat timing failed on
-the same endpoint and the fast window of the ``clk`` registers missed (45.6
-ps against 45, slow 51.7 against 60). The scan shift, four-state, port to
-tap, SLVT, tile, top and supply checks passed. Release 1.3 (run 026) is the
-last build that passed every check.
+The top's latest sign-off (run 032, one uninterrupted ``make signoff`` from a
+clean checkout of 55a50a4, release 1.4) ended SIGNOFF PASS with 30 checks
+passed, setup +5.35 ps at SS and hold +5.3 ps at FF, slew, capacitance, DRC,
+LVS, IR drop (1.87%), equivalence, crossings and 24 deliberate faults
+included. The tile's ended SIGNOFF PASS, with its database equal to release
+1.3's. Every project check passed: scan shift, four-state, flat timing, port
+to tap, the clock targets (``clk`` register window 44.5 ps slow and 43.7 ps
+fast, against 60 and 45), SLVT, tile, top and supply.
 
 12.2 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -592,17 +590,12 @@ names the run that shows it.
   taps. The worst point of both nets lies among the links at column 7's tap
   (run 023). No change was tried.
 - The clock window rests on a routed rebalance that is tuned at the slow
-  corner only (review row 69). In run 031 the fast window missed by 0.6 ps
-  (45.6 ps against 45, from 382.7 to 428.3 ps at the tiles' registers) and
-  the slow one was 51.7 ps against 60. It had 8.2 ps to spare in run 023.
-  Before the rebalance the routed window with the feeds was 56.1 ps slow and
-  46.5 ps fast (run 019).
-- Run 031's top missed setup by 1.77 ps at ``u_checker.sample_number[31]``,
-  the one endpoint of 15,269 that misses: the count's 32-bit increment is an
-  18-stage OR chain, all LVT, and its capture flop takes the clock from
-  another clone of the count's gate, 83 ps before the launching flop. The
-  routed repair's capture-clock step (commit 30449b0) took it to +5.35 ps on
-  a copy of the layout, by the sign-off's timing checks alone.
+  corner only (review row 69), and on the fast-corner step after it, which
+  shrinks the spread of the tiles' clock pins rather than the window itself
+  and keeps swaps that leave the spread unchanged (review row 106). In run
+  032 the fast window, 43.7 ps against 45, ran from the top's earliest
+  register to tile 12's latest, whose branch has no RVT cell to take LVT.
+  The slow window was 44.5 ps against 60.
 - Shift times ``scan_en`` against the ``clk`` edge at the ``hclk``
   flip-flops and clock gates too, which holds only while the tester drives
   both clocks in phase, within the tolerance of section 5.
@@ -615,7 +608,7 @@ names the run that shows it.
   and the sweep of APPLY against ``rst_n`` is checked by the testbench alone.
 - The fault campaign of section 11 ran on the netlist of run 028, the
   functional ECO of release 1.3's top (run 029), and not on the layout of
-  run 031, whose netlist differs in placement, repair and buffering.
+  run 032, whose netlist differs in placement, repair and buffering.
 - The routed repair routes every net again from its guides (44.5 min at 10
   threads in run 023, 61 min in run 016), because the router assigns tracks
   to every guide whether or not a net kept its wire. In run 016 the new route

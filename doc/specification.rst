@@ -48,14 +48,14 @@ Planned (estimate)    26,000  15,000    431,000
 Synthesized           19,899  17,499    335,883
 Final                 21,718  50,179    397,667
 Placed                22,452  58,564    417,796
-Synthesized, run 031  19,899  17,828    336,212
-Final, run 031        21,718  51,635    399,123
-Placed, run 031       22,452  60,020    419,252
+Synthesized, run 032  19,899  17,828    336,212
+Final, run 032        21,718  51,635    399,123
+Placed, run 032       22,452  60,020    419,252
 Planned (corrected)   22,500  58,600    418,000
 ====================  ======  ========  ==========
 
-Run 031 builds the top with INJECT_BIT and the APPLY rule of section 6.3 in
-the RTL. Its top holds 1,456 final cells more than release 1.2's, 329 of them
+Run 032 (release 1.4) builds the top with INJECT_BIT and the APPLY rule of
+section 6.3 in the RTL. Its top holds 1,456 final cells more than release 1.2's, 329 of them
 from synthesis and the rest from repair and hold buffers. The breakdown below
 is that of release 1.3.
 
@@ -805,7 +805,7 @@ Scan is full scan with ten chains at the top and two in each tile. Chains never
 mix the two domains, and no chain ends on the first stage of a synchronizer. The
 tiles' chains are joined in the top's RTL, and the flow stitches only the top's
 own flip-flops, into chains 8 and 9, whose ``scan_out`` ports the RTL drives to
-0. The chains are listed in the table below, with the lengths of run 031.
+0. The chains are listed in the table below, with the lengths of run 032.
 
 =======  ======  ==========  ====================================================
 Chain    Clock   Flip-flops  Contents
@@ -1044,6 +1044,9 @@ A swap is kept only where it moves that tile towards the others, the pins'
 spread grows at neither corner, and setup and hold, of the design and at the
 tile's own pins, stay above their floors or do not fall. A flavour swap keeps
 the cell's layout, so no route follows.
+In run 032 nine swaps took the pins' spread at the fast corner from 20.4 to
+16.5 ps, and the register window from 45.6 to 43.7 ps fast and from 51.7 to
+44.5 ps slow.
 
 Every clock pin is reached over a short wire from a strong driver, since the
 routed extraction reads the long clock wires as resistive: in run 011 a
@@ -1120,9 +1123,9 @@ clock pin, and the top's pin transition (up to 60 ps) moves the tile's
 registers together by a few picoseconds, which the window does not count.
 
 The project's clock report (``make clock-report-top``) measures these on the
-routed database, and the run table carries the number of hold buffers. Run 020
-measured a window of 43.0 ps slow and 36.8 ps fast, a mean insertion delay of
-641.0 ps, and 6,449 hold buffers.
+routed database, and the run table carries the number of hold buffers. Run 032
+measured a window of 44.5 ps slow and 43.7 ps fast and a mean insertion delay
+of 636.8 ps.
 
 9.3 Fabric clock and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1491,7 +1494,7 @@ INJECT_BIT, the bit that   run 027: 110 latent checker faults that INJECT
 INJECT inverts (sections   cannot reveal, 70 holding a compare bit other than
 5.4 and 5.6)               bit 0 at equal. First taken by a functional ECO on
                            release 1.3's routed top (run 028, eco/inject_bit),
-                           then built by a new run (run 031)
+                           then built by a new run (run 032)
 APPLY handshake and its    a core reset after an APPLY's commit, with its
 copy under the fabric      request still high, lost the APPLY: the loops after
 reset, second commit       the reset ran 64 beats with PATTERN 0 and INTERVAL 8

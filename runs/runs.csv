@@ -57,3 +57,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buff
 029-fault-campaign-inject-bit,2026-12-26,top,campaign,,,,,,,,,e212728,"top part of the checker fault campaign on run 028 final netlist (before its five flavour swaps, same models), closing test the 32-step INJECT_BIT walk; 19,675 top faults, run 027 ids kept for every released cell, tile part from run 027 (tile netlist equal); array coverage 94.27% (93.63 to 94.90) over 11,922 dangerous; 792 latent faults, all revealed by the walk, none unrevealed; run 027 110 unrevealed all revealed on the changed netlist"
 030-port-rank-hold-buffers,2026-12-26,top,analysis,,,6.4,,,,,6593,c3953ab,"reports of run 026's routed top only: 4,750 hold buffers on the port rank's D paths from the tree stage's repair, need of 54 to 69 ps at FF from the derate spread without common-path credit; a minimum input delay of 60 ps (feat), 61 ps (wgt) and 49 ps (rst_n) from the mean arrival would free them"
 031-make-signoff,2026-12-26,both,signoff,-1.77,-1.77,5.3,0,0,,60020,,afb3c69,"make signoff from a clean checkout with an empty build folder on a new machine, uninterrupted, exit 2, 4 h 38 min 27 s; new run with INJECT_BIT, the APPLY rule at a core reset and scan_en timed in shift; tile SIGNOFF PASS (28), database equal to release 1.3; top SIGNOFF FAIL, 29 passed, slack -1.77 ps at u_checker.sample_number[31] (1 of 15,269 endpoints); flat timing FAIL on that endpoint, fast clk window 45.6 ps against 45 FAIL, other project checks PASS; capture-clock swap of 30449b0 gave +5.35 ps on a copy by sign-off timing alone"
+032-make-signoff,2026-12-26,both,signoff,5.35,0,5.3,0,0,,60020,,55a50a4,"make signoff from a clean checkout with an empty build folder, uninterrupted, exit 0, 4 h 9 min 40 s; release 1.4; tile SIGNOFF PASS (28), database equal to release 1.3; top SIGNOFF PASS (30), 24 deliberate faults, gatesim 24 of 24 with the APPLY sweep; placed, routed and filled databases equal to run 031; routed repair's capture-clock swap took setup from -1.77 to +5.35 ps and nine tile branch swaps took the fast clk window from 45.6 to 43.7 ps (slow 51.7 to 44.5); every project check PASS; release-views 22 views"

@@ -9,8 +9,8 @@ ganymede_mxu,exceptions,10
 ganymede_mxu,hold_slack_ns,0.005296
 ganymede_mxu,max_delays_ns,0.9434
 ganymede_mxu,period_ns,0.9434
-ganymede_mxu,power_mw,240.35
-ganymede_mxu,setup_slack_ns,-0.001769
+ganymede_mxu,power_mw,240.335
+ganymede_mxu,setup_slack_ns,0.005354
 ganymede_mxu,synth_cells,17828
 ganymede_mxu,timed_endpoints,36101
 ganymede_mxu,wire_length_um,1.61247e+06
